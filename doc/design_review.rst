@@ -1,0 +1,123 @@
+Arcus-SPP design review
+=======================
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. The
+findings below were fixed in the specification. A second reading of the plan added cases S1 to S3, and our own work on
+the specification added F1 to F4. Each row names the bench run (`+test=` name) or flow run that covers it. The results of
+those runs are in the run records and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - K = 4, 8 gates, dwells back to back with an apply pending. The next dwell needs new coefficients while old gates
+       still need the old scale factors and weights for up to 26 cycles, so one switch instant mixes the dwells.
+     - serious
+     - Two shadow banks and a bank tag per gate. Each stage reads its gate's bank. Busy until the old bank has drained.
+     - bench `apply_min` (G = 1), `apply_max` (G = 512)
+   * - R2
+     - A long dwell with an apply pending. `hresetn` or a software write during the wait changes live registers while
+       the request is in the synchronizer, so the shadow bank can load a mix of values.
+     - serious
+     - APPLY snapshots the registers into hold registers that only it loads and `hresetn` does not clear. Only these
+       cross. A new APPLY is refused while pending.
+     - bench `hreset_pending`, `reset_sweep`
+   * - R3
+     - With registered AHB-Lite inputs the first read after `hresetn` returns stale data and every later read the
+       previous read's data. ERROR responses become impossible.
+     - serious
+     - AHB-Lite inputs decoded straight into the registered outputs.
+     - bench `regs`
+   * - R4
+     - Lag multiply stage 5.9 to 6.7 ns but accumulate stage 2.8 to 3.6 ns at the slow corner, a spread above 3 ns
+       against 1.5 ns allowed.
+     - serious
+     - Every unit cut to about 6 to 7 ns. The accumulate stage takes the last rounding, the gate sum, the bank select
+       and the 32-bit add.
+     - flow script `unit_paths` on placed and routed timing
+   * - R5
+     - A whitening sample bit drives 48 partial products. Synthesis merges equal copies. CORDIC direction bits and
+       lag-unit registers were not replicated.
+     - serious
+     - Every word-steering register replicated with a keep attribute to at most 24 sinks.
+     - flow script `sink_count` on the synthesized and routed netlists
+   * - R6
+     - With 8 gates back to back a broadcast interval puts 3 of 8 gates in the wrong bank, and a moment clock gate
+       enabled from the aligner closes on gates still inside.
+     - minor
+     - Valid, interval, first, last and bank bits travel as tags. The moment clock gate's enable is the OR of its own
+       stages' valid tags.
+     - bench `short_dwells`, `workload`
+   * - R7
+     - Full-scale -32768 on consecutive pulses gives a 33-bit lag product of 2^31. An 8-bit cut wraps it negative. The
+       CORDIC pre-rotation and gain need 34 bits.
+     - minor
+     - The 33-bit sum is cut by 9 bits, so 2^31 becomes +2^22. The CORDIC is 34 bits wide.
+     - bench `short_dwells`, model self-test
+   * - R8
+     - SRAM read at the slow corner leaves about 1.1 ns for wire and skew, not 1.3 ns.
+     - minor
+     - Read registers at the macro pins, skew between `A_CLK` and them held within 0.3 ns.
+     - skew report after clock tree and routing
+   * - R9
+     - `VDD!` is only 38.8 um tall at the macro's pin edge and lies at a different height in each orientation, so a
+       uniform Metal5 pitch can miss it.
+     - minor
+     - Metal5 straps placed by query over each macro's supply pin bands.
+     - sign-off `macros` and `grid`, flow script `check_floorplan`
+   * - R10
+     - Whitening needs 2K multipliers. The plan had 10 spare cycles, not 9. At K = 3 a registered accumulator write lands
+       on the next gate's read. On a first pulse both lag banks must be written.
+     - minor
+     - Counts corrected. The accumulator writes straight from the adder. Both banks are cleared on the first pulse.
+     - bench `workload`, `short_dwells`; other K by the model and synthesis only
+   * - S1
+     - A read whose address phase falls in the data phase of a write to the same register returns the old value, and a
+       STATUS read right after APPLY shows no apply pending.
+     - serious
+     - Any transfer whose address phase falls in a write's data phase gets one wait state and is decoded after the
+       write has taken effect.
+     - bench `regs`
+   * - S2
+     - `hresetn` alone during a pending apply clears the request. A later APPLY is accepted and the acknowledge of the
+       earlier one is taken for it, so a configuration is reported live but never used.
+     - serious
+     - Acknowledge right after the copy. A separate busy level, synchronized into the fabric with a synchronizer that
+       resets to busy, stays set until the old bank has drained. APPLY is refused while any of them is set.
+     - bench `hreset_pending`, `reset_sweep`
+   * - S3
+     - With `hresetn` taken through a synchronizer, a transfer issued in the first cycle after reset is lost, with
+       either reset value of `hreadyout`.
+     - serious
+     - The AHB-Lite flops reset directly from `hresetn`, which AHB-Lite releases synchronously. `hresetn` is timed as a
+       synchronous input with recovery and removal checks.
+     - bench `regs`, `reset_both`; sign-off timing
+   * - F1
+     - An out-of-range gate count or dwell length written over AHB-Lite cannot be refused, because the ERROR response must
+       start in the first data-phase cycle, before `hwdata` is known.
+     - minor
+     - Both fields hold the value minus one, so every code is legal (1 to 512 gates, 1 to 64 pulses).
+     - bench `regs`
+   * - F2
+     - A compute reset while the fabric is taking an acknowledge loses the copied bank although the fabric completed the
+       handshake.
+     - minor
+     - Specified: a compute reset returns the compute side to its reset configuration, and software repeats the APPLY.
+       PENDING reads 1 while the compute side is in reset.
+     - bench `reset_compute`, `reset_sweep`
+   * - F3
+     - An apply waits for the first pulse of the next dwell, so it never completes while no samples arrive.
+     - minor
+     - Specified as intended behaviour, so that a dwell never mixes two configurations.
+     - bench `apply_min`
+   * - F4
+     - A lag sum of exactly zero has no phase, and the CORDIC returns about 99.9 degrees for it.
+     - minor
+     - Specified bit-exactly. The magnitude is 0, so software can tell.
+     - bench `short_dwells`, model self-test
