@@ -485,7 +485,7 @@ def reset_both(k):
     return s
 
 
-def reset_sweep(k, offsets=range(1, 21)):
+def reset_sweep(k, offsets=tuple(range(1, 21)) + (23, 26, 30)):
     s = Scenario("reset_sweep", k, 1007)
     configs = [configuration(k, 2, 2, strength=140, lag_shift=8),
                configuration(k, 2, 2, strength=320, scale=940, vel_scale_short=28000, vel_scale_long=18667,
@@ -653,7 +653,7 @@ def random_configuration(rng, k):
                          lag_shift=rng.randint(0, 20), coef=tuple(coef)).check()
 
 
-def random_traffic(k, length=9000):
+def random_traffic(k, length=6500):
     s = Scenario("random", k, 1010)
     rng = s.rng
     live = random_configuration(rng, k)
