@@ -123,7 +123,8 @@ x and y and a 20-bit phase in turns (2^20 = one full turn), wrapping modulo 2^20
 The table A_i = round(atan(2^-i) / 2 pi x 2^20) is 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81,
 41, 20. The 34-bit width covers the pre-rotation of -2^31 and the gain. A lag sum of exactly zero runs through the same
 steps (every iteration takes the `y >= 0` branch), so its phase is the sum of the table, about 99.9 degrees, and its
-magnitude is 0.
+magnitude is 0. The same rule gives a lag on the positive real axis a phase of +1 LSB and one on the negative real axis
+-32767, so a stationary target reads a velocity of a few LSBs rather than exactly 0.
 
 **Lag magnitudes.** With LAG_SHIFT = s from 0 to 31::
 
@@ -181,8 +182,9 @@ The block never stalls, so malformed input is handled without changing the laten
   DWELL_ERR. The dwell still ends at the first of the two, and its moments are output as usual. The pulses after a forced
   end form the next dwell.
 
-PULSE_ERR and DWELL_ERR are sticky on the compute side. They are cleared by `rst_n` and when the compute side takes a new
-configuration, and are read through the STATUS register.
+PULSE_ERR and DWELL_ERR are sticky on the compute side. They are cleared by `rst_n` and in the cycle in which the compute
+side copies a new configuration into a shadow bank (step 2 of the transfer below), and are read through the STATUS
+register. An error in the same cycle as the copy sets the flag.
 
 Pipeline and latency
 --------------------
