@@ -1,0 +1,3 @@
+module sg13g2_dfrbpq_1 (input CLK, input D, input RESET_B, output Q);
+  sg13g2_sdfrbpq_1 _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .RESET_B(RESET_B), .SCE(1'b0), .SCD(1'b0), .Q(Q));
+endmodule
