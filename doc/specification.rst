@@ -307,7 +307,8 @@ Both resets are active low and assert asynchronously.
 =========  ================================  ==================================================================
 Reset      Minimum length                    Reason
 =========  ================================  ==================================================================
-`hresetn`  2 `hclk` cycles (40 ns)           AHB-Lite convention, every flop clears at the assertion
+`hresetn`  2 `hclk` cycles (40 ns)           every flop clears at the assertion, and an old `ack` falls about 4 `clk`
+                                             cycles after `req`, well inside the reset
 `rst_n`    4 `hclk` cycles (80 ns)           the fabric's `busy` synchronizer must see the compute side in reset
 =========  ================================  ==================================================================
 
@@ -316,10 +317,10 @@ In `shift` mode (`test_mode` = 1) the reset synchronizer is bypassed so that `rs
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
-Clock gates (`sg13g2_slgcp_1`, in `spp_clock_gate`) sit on the moment unit's pipeline, on each shadow bank and on the
-register file. The moment unit's enable is the OR of the valid tags of its own stages and of the gate entering it, so the
-clock runs until the last gate has left. Each shadow bank's gate opens only for its copy, and each configuration
-register's gate only for its write. The test enable of every gate is `scan_en`.
+Clock gates (`sg13g2_slgcp_1`, in `spp_clock_gate`) sit on the moment unit's pipeline, on each shadow bank, on the hold
+registers and on the register file. The moment unit's enable is the OR of the valid tags of its own stages and of the gate entering it, so the
+clock runs until the last gate has left. Each shadow bank's gate opens only for its copy, the hold registers' gate only
+for an accepted APPLY, and each configuration register's gate only for its write. The test enable of every gate is `scan_en`.
 
 All flops are scan flops (`sg13g2_sdfrbpq`) in nine chains: chains 0 to 7 on `clk` and chain 8 on `hclk`, so no chain
 crosses a domain. In `shift` both clocks run at 40 ns with `scan_en` and `test_mode` at 1.
