@@ -13,9 +13,12 @@ read_slang -D SYNTHESIS --top $design -G OVERSAMPLE=$oversample --keep-hierarchy
 hierarchy -check -top $design
 
 # REPLICATED REGISTERS
-# A keep attribute on a register's wire does not stop opt_merge from folding equal copies into one flop.
-# Move it onto the driving cells, which opt_merge leaves alone, and count their bits to check them after mapping.
+# A keep attribute on a register's wire does not stop opt_merge from folding equal copies into one flop, and wreduce
+# folds equal bits inside one multi-bit flop whatever its attributes. The attribute is therefore moved onto the
+# driving cells, which are cut into single bits, and their bits are counted to check them after mapping.
 setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+splitnets w:* a:keep %i
+splitcells c:* a:keep %i t:\$*dff* %i
 design -save elaborated
 flatten
 set kept_bits 0
