@@ -63,6 +63,7 @@ module spp_config_sync #(
 
   spp_clock_gate u_hold_gate (
     .clk         (hclk),
+    .rst_n       (1'b1),
     .enable      (apply_strobe),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
@@ -198,6 +199,7 @@ module spp_config_sync #(
 
     spp_clock_gate u_bank_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (copy & (live_bank_q != 1'(b))),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)

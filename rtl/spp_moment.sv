@@ -60,6 +60,7 @@ module spp_moment #(
 
   spp_clock_gate u_clock_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pipeline_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)

@@ -203,6 +203,7 @@ module spp_regs #(
 
   spp_clock_gate u_gates_gate (
     .clk         (hclk),
+    .rst_n       (hresetn),
     .enable      (write_pending_q & (write_word_q == ADDR_GATES[8:2])),
     .test_enable (scan_en),
     .gated_clk   (gates_clk)
@@ -218,6 +219,7 @@ module spp_regs #(
 
   spp_clock_gate u_dwell_gate (
     .clk         (hclk),
+    .rst_n       (hresetn),
     .enable      (write_pending_q & (write_word_q == ADDR_DWELL[8:2])),
     .test_enable (scan_en),
     .gated_clk   (dwell_clk)
@@ -233,6 +235,7 @@ module spp_regs #(
 
   spp_clock_gate u_vel_scale_short_gate (
     .clk         (hclk),
+    .rst_n       (hresetn),
     .enable      (write_pending_q & (write_word_q == ADDR_VEL_SCALE_SHORT[8:2])),
     .test_enable (scan_en),
     .gated_clk   (vel_scale_short_clk)
@@ -248,6 +251,7 @@ module spp_regs #(
 
   spp_clock_gate u_vel_scale_long_gate (
     .clk         (hclk),
+    .rst_n       (hresetn),
     .enable      (write_pending_q & (write_word_q == ADDR_VEL_SCALE_LONG[8:2])),
     .test_enable (scan_en),
     .gated_clk   (vel_scale_long_clk)
@@ -263,6 +267,7 @@ module spp_regs #(
 
   spp_clock_gate u_weight_short_gate (
     .clk         (hclk),
+    .rst_n       (hresetn),
     .enable      (write_pending_q & (write_word_q == ADDR_WEIGHT_SHORT[8:2])),
     .test_enable (scan_en),
     .gated_clk   (weight_short_clk)
@@ -278,6 +283,7 @@ module spp_regs #(
 
   spp_clock_gate u_weight_long_gate (
     .clk         (hclk),
+    .rst_n       (hresetn),
     .enable      (write_pending_q & (write_word_q == ADDR_WEIGHT_LONG[8:2])),
     .test_enable (scan_en),
     .gated_clk   (weight_long_clk)
@@ -293,6 +299,7 @@ module spp_regs #(
 
   spp_clock_gate u_lag_shift_gate (
     .clk         (hclk),
+    .rst_n       (hresetn),
     .enable      (write_pending_q & (write_word_q == ADDR_LAG_SHIFT[8:2])),
     .test_enable (scan_en),
     .gated_clk   (lag_shift_clk)
@@ -315,6 +322,7 @@ module spp_regs #(
 
     spp_clock_gate u_coef_gate (
       .clk         (hclk),
+      .rst_n       (hresetn),
       .enable      (write_pending_q & (write_word_q == ADDR_COEF[8:2] + 7'(n))),
       .test_enable (scan_en),
       .gated_clk   (coef_clk)
