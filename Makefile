@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 SETTINGS := flow/config.tcl flow/libraries.tcl
 
-.PHONY: all synth floorplan pdn global place flow-ci checks check-selftest clean-flow FORCE
+.PHONY: all synth floorplan pdn global place flow-ci place-checks check-selftest clean-flow FORCE
 all: place
 
 synth: $(FLOW)/synth.v
@@ -70,6 +70,64 @@ $(FLOW)/global.odb: $(FLOW)/global.hash
 	$(call run_logged,$(OPENROAD_RUN) flow/place_global.tcl,$(FLOW)/logs/global.log)
 $(FLOW)/place.odb: $(FLOW)/place.hash
 	$(call run_logged,$(OPENROAD_RUN) flow/place.tcl,$(FLOW)/logs/place.log)
+
+# CHECKS
+SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SINK_COUNT = $(PYTHON) scripts/sink_count.py $(foreach lib,$(SLOW_LIBERTY),--liberty $(lib))
+CHECK_DESIGN = $(OPENROAD_RUN) scripts/check_design.tcl
+CHECK_FLOORPLAN = $(OPENROAD_PYTHON) scripts/check_floorplan.py --synth-report $(FLOW)/reports/synth_cells.txt
+
+# Every check runs, and the target fails if any of them failed.
+flow-ci: $(FLOW)/global.odb
+	@status=0; \
+	$(SINK_COUNT) $(FLOW)/synth.v --report $(FLOW)/reports/sink_count.txt || status=1; \
+	for mode in func shift; do \
+		CHECK_DB=$(FLOW)/global.odb CHECK_SDC=constraints/$$mode.sdc $(CHECK_DESIGN) > $(FLOW)/logs/check_$$mode.log 2>&1 || status=1; \
+		grep '^check_design:' $(FLOW)/logs/check_$$mode.log || status=1; \
+	done; \
+	$(CHECK_FLOORPLAN) $(FLOW)/global.odb 2>&1 | grep -v ORD-0039 || status=1; \
+	exit $$status
+
+place-checks: $(FLOW)/place.odb
+	@status=0; \
+	CHECK_DB=$(FLOW)/place.odb CHECK_SDC=constraints/func.sdc $(CHECK_DESIGN) > $(FLOW)/logs/check_place.log 2>&1 || status=1; \
+	grep '^check_design:' $(FLOW)/logs/check_place.log || status=1; \
+	$(CHECK_FLOORPLAN) $(FLOW)/place.odb 2>&1 | grep -v ORD-0039 || status=1; \
+	UNIT_PATHS_DB=$(FLOW)/place.odb UNIT_PATHS_TABLE=$(FLOW)/reports/unit_paths.tsv \
+		$(OPENROAD_RUN) scripts/unit_paths.tcl > $(FLOW)/logs/unit_paths.log 2>&1 || status=1; \
+	$(PYTHON) scripts/unit_paths.py $(FLOW)/reports/unit_paths.tsv --stage placed || status=1; \
+	exit $$status
+
+# CHECK SELF-TEST
+# Each check must fail on its bad input in tests/cases/flow, with the message that names the fault.
+SELFTEST := build/flow-selftest
+CASES := tests/cases/flow
+define expect_failure
+	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+		echo "check-selftest: $(1) passed a bad input"; exit 1; \
+	elif grep -q -- '$(3)' $(SELFTEST)/$(1).log; then \
+		echo "check-selftest: $(1) failed as it should ($(3))"; \
+	else \
+		echo "check-selftest: $(1) failed for another reason:"; tail -n 5 $(SELFTEST)/$(1).log; exit 1; \
+	fi
+endef
+define edited_database
+	@CASE_INPUT=$(FLOW)/global.odb CASE_OUTPUT=$(SELFTEST)/$(1).odb $(OPENROAD_RUN) $(CASES)/$(1).tcl > $(SELFTEST)/$(1).edit.log 2>&1
+endef
+
+check-selftest: $(FLOW)/global.odb
+	@mkdir -p $(SELFTEST)
+	$(call expect_failure,sink_count,$(SINK_COUNT) $(CASES)/sink_merged_copy.v,drives 26 sinks)
+	$(call expect_failure,unit_paths,$(PYTHON) scripts/unit_paths.py $(CASES)/unit_paths_spread.tsv --stage routed,spread 2.038 ns)
+	$(call expect_failure,unmatched_exception,CHECK_DB=$(FLOW)/global.odb CHECK_SDC=$(CASES)/unmatched_exception.sdc $(CHECK_DESIGN),STA-0349)
+	$(call expect_failure,stopped_clock_gate,CHECK_DB=$(FLOW)/global.odb CHECK_SDC=$(CASES)/stopped_clock_gate.sdc $(CHECK_DESIGN),unclocked register)
+	$(call edited_database,overlapping_macros)
+	$(call expect_failure,overlapping_macros,CHECK_DB=$(SELFTEST)/overlapping_macros.odb CHECK_SDC=constraints/func.sdc $(CHECK_DESIGN),overlaps)
+	$(call edited_database,cut_macro_straps)
+	$(call expect_failure,cut_macro_straps,CHECK_DB=$(SELFTEST)/cut_macro_straps.odb CHECK_SDC=constraints/func.sdc $(CHECK_DESIGN),VDD grid is broken)
+	$(call edited_database,flipped_long_bank)
+	$(call expect_failure,flipped_long_bank,$(CHECK_FLOORPLAN) $(SELFTEST)/flipped_long_bank.odb,u_acc_long must be R0)
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -10,5 +10,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
 # keeps the reset synchronizer in the reset path and leaves each clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# With scan_en low no flop takes its chain input, so the chain inputs are held low as well; the first flop of each
+# chain would otherwise stand as an unconstrained endpoint. The scan ports are timed in shift mode.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join [file dirname [info script]] interfaces.sdc]
+
+# SCAN OUTPUTS
+# scan_out only repeats the last flop of each chain, and nothing reads it in functional mode.
+set_false_path -to [get_ports {scan_out[*]}]

@@ -26,6 +26,12 @@ close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $build/reports/place_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $build/reports/place_hold.txt
-report_design_area > $build/reports/place_area.txt
+utl::redirectFileBegin $build/reports/place_area.txt
+report_design_area
+utl::redirectFileEnd
+
+# SUPPLY PINS
+# Cells added since the grid was built (ties, repair buffers) join the supply nets here.
+global_connect
 
 write_db $build/place.odb

@@ -25,4 +25,13 @@ foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout -separation $tie_separation $library/[lindex $tie 0]/[lindex $tie 1]
 }
 
+# LEGALIZATION
+# The ties and the timing-driven buffers land on the rows here, so that the checks after this stage see a legal
+# placement.
+detailed_placement
+
+# SUPPLY PINS
+# Cells added since the grid was built (ties, repair buffers) join the supply nets here.
+global_connect
+
 write_db $build/global.odb

@@ -1,0 +1,47 @@
+source flow/config.tcl
+source flow/libraries.tcl
+read_db $::env(UNIT_PATHS_DB)
+read_sdc constraints/func.sdc
+source $rc_file
+# Routed timing reads extracted parasitics; placed timing estimates them from the placement.
+if {[info exists ::env(UNIT_PATHS_SPEF)]} {
+    read_spef -corner slow $::env(UNIT_PATHS_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# WORST PATH OF EACH UNIT
+# A unit's paths are those that end at its registers or at its memories' pins.
+set registers [all_registers -cells]
+set table [open $::env(UNIT_PATHS_TABLE) w]
+puts $table "unit\tslack_ns\tarrival_ns\tstartpoint\tendpoint"
+foreach {unit prefix} {whitening u_whiten. lag_product u_lag. accumulate u_accum. cordic u_moment.u_cordic.} {
+    set endpoints {}
+    foreach cell $registers {
+        if {[string first $prefix [get_full_name $cell]] == 0} {
+            lappend endpoints $cell
+        }
+    }
+    foreach cell [get_cells -quiet ${prefix}*] {
+        if {[string match RM_* [get_property $cell ref_name]]} {
+            lappend endpoints {*}[get_pins -of_objects $cell -filter "direction == input"]
+        }
+    }
+    if {![llength $endpoints]} {
+        puts $table "$unit\t\t\t\t"
+        continue
+    }
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -to $endpoints -group_path_count 1 -corner slow] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq ""} {
+        puts $table "$unit\t\t\t\t"
+        continue
+    }
+    puts $table [format "%s\t%.3f\t%.3f\t%s\t%s" $unit [get_property $worst slack] [get_property [lindex [get_property $worst points] end] arrival] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+close $table
