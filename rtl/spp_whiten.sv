@@ -38,6 +38,8 @@ module spp_whiten #(
   localparam int LOAD_COPIES  = (2 * K * 16 + LOAD_SPAN - 1) / LOAD_SPAN;
 
   // PRODUCTS
+  // The coefficient is the first operand, so that synthesis Booth-encodes the sample. The sign bit of each group then
+  // steers a 13-bit row instead of a 17-bit one, which keeps every register copy within 24 sinks.
   logic [K-1:0][27:0] product_i_q;
   logic [K-1:0][27:0] product_q_q;
 
@@ -47,8 +49,8 @@ module spp_whiten #(
       product_q_q <= '0;
     end else begin
       for (int row = 0; row < K; row++) begin
-        product_i_q[row] <= $signed(sample_i[row]) * $signed(coef_i[row]);
-        product_q_q[row] <= $signed(sample_q[row]) * $signed(coef_q[row]);
+        product_i_q[row] <= $signed(coef_i[row]) * $signed(sample_i[row]);
+        product_q_q[row] <= $signed(coef_q[row]) * $signed(sample_q[row]);
       end
     end
   end
