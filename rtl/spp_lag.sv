@@ -205,9 +205,9 @@ module spp_lag #(
   end
 
   // GATE SUM
-  // The partial sum holds samples 0 to s - 1 while sample s is in the rounding register. It is cleared as sample 0
-  // leaves the products.
-  // first_input_q is kept apart from the equal select copies of sample 1.
+  // The partial sum holds samples 0 to s - 1 while sample s is in the rounding register, and is cleared as sample 0
+  // leaves the products. first_input_q marks sample 0 at the lag input and is kept apart from the equal select
+  // copies of sample 1.
   (* keep *) logic                    first_input_q;
   (* keep *) logic [CLEAR_COPIES-1:0] clear_q;
 

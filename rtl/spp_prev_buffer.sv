@@ -123,8 +123,8 @@ module spp_prev_buffer #(
   end
 
   // READ REGISTERS
-  // These load in every cycle rather than only two cycles after a read, to keep an enable off the short path from
-  // A_DOUT. The macro holds A_DOUT until its next read, so the second word of a read is still valid one cycle later.
+  // These load in every cycle, which keeps an enable off the short path from A_DOUT. The macro holds A_DOUT until
+  // its next read, also across the write in between, so the second word of a read is still there one cycle later.
   logic [MACROS-1:0][63:0] read_data_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
