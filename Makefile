@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 SETTINGS := flow/config.tcl flow/libraries.tcl
 
-.PHONY: all synth floorplan pdn global place flow-ci place-checks check-selftest clean-flow FORCE
+.PHONY: all synth floorplan pdn global place flow-ci place-checks check-selftest layout-image clean-flow FORCE
 all: place
 
 synth: $(FLOW)/synth.v
@@ -98,6 +98,17 @@ place-checks: $(FLOW)/place.odb
 		$(OPENROAD_RUN) scripts/unit_paths.tcl > $(FLOW)/logs/unit_paths.log 2>&1 || status=1; \
 	$(PYTHON) scripts/unit_paths.py $(FLOW)/reports/unit_paths.tsv --stage placed || status=1; \
 	exit $$status
+
+# LAYOUT PICTURE
+LAYOUT_IMAGE := runs/place_layout.png
+comma := ,
+LEFS := $(subst $() ,$(comma),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+layout-image: $(FLOW)/place.odb
+	@printf 'read_db %s\nwrite_def %s\n' $< $(FLOW)/place.def > $(FLOW)/write_def.tcl
+	@$(OPENROAD_RUN) $(FLOW)/write_def.tcl > $(FLOW)/logs/write_def.log 2>&1
+	klayout -zz -r scripts/layout_image.py -rd layout=$(FLOW)/place.def -rd lefs=$(LEFS) -rd image=$(LAYOUT_IMAGE)
 
 # CHECK SELF-TEST
 # Each check must fail on its bad input in tests/cases/flow, with the message that names the fault.
