@@ -1,6 +1,5 @@
 # DESIGN
 set design arcus_spp
-set oversample 4
 set rtl_files [lsort [glob -nocomplain rtl/*.sv]]
 set modes {func shift}
 set thread_count 8

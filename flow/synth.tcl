@@ -9,7 +9,7 @@ foreach lib $libs(slow) {
 }
 
 # RTL
-read_slang -D SYNTHESIS --top $design -G OVERSAMPLE=$oversample --keep-hierarchy --ignore-assertions {*}$rtl_files
+read_slang -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 
 # REPLICATED REGISTERS
