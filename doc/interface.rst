@@ -58,8 +58,8 @@ that carries `smp_pulse_start`. There is no backpressure, and idle cycles betwee
 Moment stream
 -------------
 
-`mom_valid` is high for one cycle for each complete gate of the last pulse of a dwell, exactly 24 + K cycles (28 at
-K = 4) after the cycle in which that gate's last sample was on `smp_*`. Gates leave in the order they arrived. The data
+`mom_valid` is high for one cycle for each complete gate of the last pulse of a dwell, exactly 24 + K cycles (27 at
+K = 3) after the cycle in which that gate's last sample was on `smp_*`. Gates leave in the order they arrived. The data
 outputs hold their last values while `mom_valid` is low, and are 0 after `rst_n`.
 
 AHB-Lite transfers
@@ -103,7 +103,7 @@ Address    Name              Access  Reset         Fields
 4(Ki + j)                                          i = 0..K-1 row (output sample), j = 0..K-1 column (input sample)
 =========  ================  ======  ============  ============================================================
 
-At K = 4 the coefficients fill 0x100 to 0x13C. Addresses from 0x100 + 4K^2 upwards, and every address not listed, are
+At K = 3 the coefficients fill 0x100 to 0x120. Addresses from 0x100 + 4K^2 upwards, and every address not listed, are
 unmapped.
 
 STATUS:

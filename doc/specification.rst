@@ -15,8 +15,9 @@ Sizes
 -----
 
 The oversampling factor `OVERSAMPLE` (K below) is the number of samples in one range gate. It is a parameter of the top
-level, allowed from 3 to 6, and set by trial synthesis (see the run records). Everything below is written for a general K
-and the figures are given at K = 4.
+level, allowed from 3 to 6. Trial synthesis gave 56,212 cells at the planned K = 4 and 54,883 at K = 3, both well above
+the estimate of about 32,000, so the block is built at K = 3, the nearest (see the run records). Everything below is
+written for a general K and the figures are given at K = 3.
 
 ==============================  =====================================================
 Item                            Value
@@ -26,7 +27,7 @@ gates per pulse (G)             1 to 512, programmed
 pulses per dwell (N)            1 to 64, programmed
 sample rate                     one sample per `clk` cycle, sustained
 gate rate                       at most one gate every K cycles
-fixed latency                   24 + K cycles (28 at K = 4)
+fixed latency                   24 + K cycles (27 at K = 3)
 ==============================  =====================================================
 
 Normal operation
@@ -193,25 +194,26 @@ Cycle 0 is the cycle in which a gate's last sample is on `smp_*`. The table give
 a register, for a general K. Each gate carries its pipeline tags (valid, first pulse, last pulse, interval and
 configuration bank) from the aligner onwards, and every stage acts on its own gate's tags.
 
-=========================================  ====================  ==============
-Result                                     Unit                  Cycle
-=========================================  ====================  ==============
-input register                             `spp_aligner`         1
-aligned sample, coefficient column, tags   `spp_aligner`         2
-whitening products                         `spp_whiten`          3
-partial sums                               `spp_whiten`          4
-whitened, rounded and saturated vector     `spp_whiten`          5
-lag input y_i and previous-pulse p_i       `spp_lag`             6 + i
-lag products of sample i                   `spp_lag`             7 + i
-rounded sums of products of sample i       `spp_lag`             8 + i
-accumulated sums (read, add, write)        `spp_accum`           8 + K
-pre-rotation, short then long lag          `spp_cordic`          9 + K, 10 + K
+==========================================  ====================  ==============
+Result                                      Unit                  Cycle
+==========================================  ====================  ==============
+input register                              `spp_aligner`         1
+aligned sample, coefficient column, tags    `spp_aligner`         2
+whitening products                          `spp_whiten`          3
+partial sums                                `spp_whiten`          4
+whitened, rounded and saturated vector      `spp_whiten`          5
+lag input y_i and previous-pulse p_i        `spp_lag`             6 + i
+lag products of sample i                    `spp_lag`             7 + i
+rounded sums of products of sample i        `spp_lag`             8 + i
+accumulated sums (read, add, write)         `spp_accum`           8 + K
+pre-rotation, short then long lag           `spp_cordic`          9 + K, 10 + K
 CORDIC stages 1 to 7 (two iterations each)  `spp_cordic`          10 + K .. 17 + K
-phase to velocity, unfolding, weighting    `spp_moment`          18 + K .. 23 + K
-output register                            `spp_moment`          24 + K
-=========================================  ====================  ==============
+phase to velocity, unfolding, weighting     `spp_moment`          18 + K .. 23 + K
+output register                             `spp_moment`          24 + K
+==========================================  ====================  ==============
 
-The fixed latency is therefore 24 + K cycles: 28 at K = 4, within the bound of 37. It is the same for every gate and
+The fixed latency is therefore 24 + K cycles: 27 at K = 3 and 28 at the planned K = 4, within the bound of
+37. It is the same for every gate and
 dwell, and does not depend on the gap between samples. The accumulator's stage takes the rounding of the last lag
 product's sum, the gate sum, the bank select and the 32-bit add, so the whitening multiply, lag multiply, accumulate and
 CORDIC stages have about the same depth.
@@ -231,7 +233,7 @@ flip-flops placed at the macro pins.
 Instance       Contents                                             Read    Write
 =============  ===================================================  ======  =======
 `u_prev_a`     whitened samples 0 and 1 (I and Q, 16 bits each)     3       5
-`u_prev_b`     whitened samples 2 and 3                             5       6
+`u_prev_b`     whitened samples 2 and 3 (2 only at K = 3)               5       6
 `u_prev_c`     whitened samples 4 and 5 (only for K > 4)            7       8
 `u_acc_power`  PW in bits 31:0, bits 63:32 masked                   5 + K   7 + K
 `u_acc_short`  LS real in bits 31:0, imaginary in bits 63:32        5 + K   7 + K
@@ -270,16 +272,16 @@ APPLY. The apply takes effect at the start of the next dwell, so it waits for as
 Crossings
 ~~~~~~~~~
 
-=========================  ===========  ===========  ==========================================
-Signal                     From         To           Scheme
-=========================  ===========  ===========  ==========================================
-`req`                      `hclk`       `clk`        two-flop synchronizer
-hold registers             `hclk`       `clk`        held stable, loaded under synchronized `req`
-`ack`                      `clk`        `hclk`       two-flop synchronizer
-`busy`                     `clk`        `hclk`       two-flop synchronizer, resets to 1
-BANK, PULSE_ERR, DWELL_ERR `clk`        `hclk`       two-flop synchronizer each (static levels)
-`rst_n`                    port         `clk`        reset synchronizer
-=========================  ===========  ===========  ==========================================
+============================  ===========  ===========  ==========================================
+Signal                        From         To           Scheme
+============================  ===========  ===========  ==========================================
+`req`                         `hclk`       `clk`        two-flop synchronizer
+hold registers                `hclk`       `clk`        held stable, loaded under synchronized `req`
+`ack`                         `clk`        `hclk`       two-flop synchronizer
+`busy`                        `clk`        `hclk`       two-flop synchronizer, resets to 1
+BANK, PULSE_ERR, DWELL_ERR    `clk`        `hclk`       two-flop synchronizer each (static levels)
+`rst_n`                       port         `clk`        reset synchronizer
+============================  ===========  ===========  ==========================================
 
 Every path between the clocks is bounded at 8.0 ns, less than one `clk` period, from the launching register to the first
 synchronizer stage or to the shadow bank. The hold registers change only while `req` and `ack` are low at the compute

@@ -2,6 +2,7 @@ import argparse
 import math
 import os
 import random
+import re
 import sys
 
 from . import arcus_spp_model as model
@@ -723,11 +724,19 @@ SCENARIOS = {
 }
 
 
+def design_oversample():
+    text = open(os.path.join(ROOT, "rtl", "arcus_spp.sv")).read()
+    match = re.search(r"parameter\s+int\s+OVERSAMPLE\s*=\s*(\d+)", text)
+    if not match:
+        raise SystemExit("rtl/arcus_spp.sv: no OVERSAMPLE default found")
+    return int(match.group(1))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the bench vectors of every scenario from the reference model.")
     parser.add_argument("scenarios", nargs="*", metavar="SCENARIO", help=", ".join(SCENARIOS))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--oversample", type=int, default=4, choices=range(3, 7))
+    parser.add_argument("--oversample", type=int, default=design_oversample(), choices=range(3, 7))
     args = parser.parse_args(argv)
     unknown = [name for name in args.scenarios if name not in SCENARIOS]
     if unknown:

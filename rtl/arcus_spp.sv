@@ -1,6 +1,6 @@
 // Arcus-SPP moment processor, one polarization channel.
 module arcus_spp #(
-  parameter int OVERSAMPLE = 4
+  parameter int OVERSAMPLE = 3
 ) (
   // COMPUTE CLOCK AND RESET
   input  logic        clk,
