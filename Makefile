@@ -53,6 +53,7 @@ $(FLOW)/place.hash: $(FLOW)/global.odb FORCE
 define run_logged
 	@echo "$(1) -> $(2)"
 	@start=$$(date +%s); \
+	git describe --always --dirty=+ 2>/dev/null > $(2).commit || true; \
 	if $(1) > $(2) 2>&1; then \
 		echo "$$(( $$(date +%s) - start )) s" > $(2).seconds; \
 	else \

@@ -5,7 +5,6 @@ import datetime
 import hashlib
 import pathlib
 import re
-import subprocess
 import sys
 
 COLUMNS = ["run", "date", "commit", "rtl", "stage", "cells", "area_um2", "utilization_pct", "setup_wns_ns",
@@ -44,7 +43,8 @@ def main():
     for line in (build / "synth.hash").read_text().splitlines():
         if " rtl/" in line:
             rtl.update(line.encode())
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    stamp = build / "logs" / f"{stages[-1]}.log.commit"
+    commit = stamp.read_text().strip() if stamp.exists() else ""
     row = {
         "run": arguments.run,
         "date": datetime.date.today().isoformat(),

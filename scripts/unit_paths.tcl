@@ -11,7 +11,8 @@ if {[info exists ::env(UNIT_PATHS_SPEF)]} {
 }
 
 # WORST PATH OF EACH UNIT
-# A unit's paths are those that end at its registers or at its memories' pins.
+# A unit's paths are those that end at the data inputs of its registers or at its memories' pins. Recovery paths
+# into reset pins and the scan chain inputs are left out, since they say nothing of the unit's depth.
 set registers [all_registers -cells]
 set table [open $::env(UNIT_PATHS_TABLE) w]
 puts $table "unit\tslack_ns\tarrival_ns\tstartpoint\tendpoint"
@@ -19,7 +20,7 @@ foreach {unit prefix} {whitening u_whiten. lag_product u_lag. accumulate u_accum
     set endpoints {}
     foreach cell $registers {
         if {[string first $prefix [get_full_name $cell]] == 0} {
-            lappend endpoints $cell
+            lappend endpoints {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
         }
     }
     foreach cell [get_cells -quiet ${prefix}*] {
