@@ -368,8 +368,9 @@ def hreset_pending(k):
     return s
 
 
-def reset_in_last_pulse(s, weather, intervals, config, code, length, fraction, last_start_at=0):
-    # The reset falls in the dwell's last pulse with gates in flight, away from any output edge.
+def reset_in_last_pulse(s, weather, intervals, config, code, length, fraction, last_start_at=0, on_write=False):
+    # The reset falls in the dwell's last pulse with gates in flight, away from any output edge, and with on_write
+    # in the cycle in which a gate's accumulators are written (cycle 7 + K after its last sample).
     pulses = config.dwell
     gap = spread_gap(s, pulses - 1, config.gates, last_start_at)
     emit_dwell(s, weather, intervals, pulses - 1, gates=config.gates, gap=gap, end_tag=False)
@@ -378,7 +379,7 @@ def reset_in_last_pulse(s, weather, intervals, config, code, length, fraction, l
     emit_pulse(s, weather, intervals, config.gates, 1)
     outputs = [start + (g + 1) * s.k - 1 + s.latency for g in range(config.gates)]
     r = start + int(fraction * config.gates * s.k)
-    while any(r - 2 <= o <= r for o in outputs):
+    while any(r - 2 <= o <= r for o in outputs) or (on_write and (r - start - 6) % s.k):
         r += 1
     s.event(code, length, at=r)
     release = r + math.ceil((length * 10 + (20 if code == EVENT_BOTH else 0)) / model.CLK_PERIOD_MIN_NS)
@@ -398,8 +399,12 @@ def reset_compute(k):
     s.start_dwell_after_apply(apply_line)
     emit_dwell(s, weather, intervals, 3, gates=16)
 
-    # rst_n in the last pulse of a dwell, with gates in flight
-    reset_in_last_pulse(s, weather, intervals, config, EVENT_RST, RST_LENGTH, 0.75)
+    # rst_n in the last pulse of a dwell, with gates in flight and an accumulator write cancelled
+    reset_in_last_pulse(s, weather, intervals, config, EVENT_RST, RST_LENGTH, 0.5, on_write=True)
+
+    # Gate 0 misses the first pulse after the reset, so its second pulse adds to the sums of before the reset.
+    s.pulse([], intervals.next(), partial=k - 1)
+    emit_pulse(s, weather, intervals, 1, 1)
 
     # traffic resumes on the reset configuration
     emit_dwell(s, weather, intervals, 1, gates=512)
@@ -632,7 +637,61 @@ def malformed(k):
     s.idle_until(switch + model.SWITCH_TO_APPLY + 4)
     s.status()
     s.idle(50)
+
+    long_dwells(s, intervals)
     return s
+
+
+CORNERS = ((-32768, -32768), (32767, -32768), (32767, 32767), (-32768, 32767))
+
+
+def corner_pulse(count, gates, oversample):
+    # Every sample sits on a corner of the I/Q square, and gate g turns by g quarter turns a pulse.
+    return [[CORNERS[(g * count + g + i) % 4] for i in range(oversample)] for g in range(gates)]
+
+
+def long_dwells(s, intervals):
+    # The pulse counter runs past 8 at one gate, so that every bit of it decides where a dwell ends.
+    k = s.k
+    weather = Weather(s.rng, 1, k)
+    counted = configuration(k, 1, 40, strength=160, lag_shift=12)
+    apply_line = s.setup(counted)
+    s.start_dwell_after_apply(apply_line)
+    switch = s.cycle
+    emit_dwell(s, weather, intervals, 40)
+    s.idle_until(switch + model.SWITCH_TO_APPLY + 4)
+    s.status()
+    s.idle(50)
+
+    # dwell-end tag at pulse 21 of 40, then the 40th pulse without its tag
+    emit_dwell(s, weather, intervals, 21)
+    s.idle(s.latency + 12)
+    s.status()
+    s.idle(50)
+    emit_dwell(s, weather, intervals, 40, end_tag=False)
+    emit_dwell(s, weather, intervals, 40)
+    s.idle(s.latency + 12)
+    s.status()
+    s.idle(50)
+
+    # Full-scale 64-pulse dwells, one gate for each slot of the moment unit's power ring. The later dwells lack
+    # their gates on the first pulse, so their sums go on from the dwell before and pass 2^30 and then 2^31.
+    gates = -(-13 // k) + 1
+    full = configuration(k, gates, 64, strength=0, lag_shift=16)
+    apply_line = s.setup(full)
+    s.start_dwell_after_apply(apply_line)
+    count = 0
+    for dwell, end_tag in enumerate((False, True, False)):
+        for n in range(64):
+            interval = intervals.next()
+            if dwell and n == 0:
+                s.pulse([], interval, partial=k - 1)
+            else:
+                s.pulse(corner_pulse(count, gates, k), interval, int(end_tag and n == 63))
+                count += 1
+    s.idle(s.latency + 12)
+    s.status()
+    s.idle(50)
 
 
 def random_configuration(rng, k):
