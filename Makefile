@@ -143,3 +143,5 @@ check-selftest: $(FLOW)/global.odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+include flow/checks.mk
