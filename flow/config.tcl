@@ -54,8 +54,9 @@ set strap_spacing 2.0
 set macro_strap_pitch 25.0
 set pin_strap_layer TopMetal1
 set pin_strap_width 2.2
-set pin_strap_pitch 60.0
-set pin_strap_offset 10.0
+# The Metal1 rails carry each row's current to the nearest TopMetal1 strap, so the strap pitch sets most of the drop
+# (run record "TopMetal1 strap pitch").
+set pin_strap_pitch 30.0
 
 # PLACEMENT
 set place_density 0.62

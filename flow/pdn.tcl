@@ -15,10 +15,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The TopMetal1 straps are the block's supply pins, where the chip's TopMetal2 grid will land.
+# The TopMetal1 straps are the block's supply pins, where the chip's TopMetal2 grid will land. VDD and VSS alternate
+# half a pitch apart, and the pattern is centred on the core so that no strap overhangs the ends of the rails.
+set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
+set pattern_width [expr {$pin_strap_pitch / 2 + $pin_strap_width}]
+set strap_pairs [expr {int(floor(($core_width - $pattern_width) / $pin_strap_pitch)) + 1}]
+set pin_strap_offset [format %.2f [expr {($core_width - ($strap_pairs - 1) * $pin_strap_pitch - $pattern_width) / 2}]]
 define_pdn_grid -name core -voltage_domains CORE -pins $pin_strap_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer $pin_strap_layer -width $pin_strap_width -pitch $pin_strap_pitch -offset $pin_strap_offset
+add_pdn_stripe -grid core -layer $pin_strap_layer -width $pin_strap_width -pitch $pin_strap_pitch \
+    -spacing [expr {$pin_strap_pitch / 2 - $pin_strap_width}] -offset $pin_strap_offset
 add_pdn_connect -grid core -layers [list Metal1 $pin_strap_layer]
 
 # MACRO GRIDS
