@@ -646,8 +646,11 @@ CORNERS = ((-32768, -32768), (32767, -32768), (32767, 32767), (-32768, 32767))
 
 
 def corner_pulse(count, gates, oversample):
-    # Every sample sits on a corner of the I/Q square, and gate g turns by g quarter turns a pulse.
-    return [[CORNERS[(g * count + g + i) % 4] for i in range(oversample)] for g in range(gates)]
+    # Every sample sits on a corner of the I/Q square, and gate g turns by g quarter turns a pulse. The last gate
+    # runs at about a third of that power.
+    pulse = [[CORNERS[(g * count + g + i) % 4] for i in range(oversample)] for g in range(gates)]
+    pulse[-1] = [(round(x * 0.6), round(y * 0.6)) for x, y in pulse[-1]]
+    return pulse
 
 
 def long_dwells(s, intervals):
@@ -674,14 +677,18 @@ def long_dwells(s, intervals):
     s.status()
     s.idle(50)
 
-    # Full-scale 64-pulse dwells, one gate for each slot of the moment unit's power ring. The later dwells lack
-    # their gates on the first pulse, so their sums go on from the dwell before and pass 2^30 and then 2^31.
-    gates = -(-13 // k) + 1
+    # Full-scale 64-pulse dwells over two gates more than the moment unit's power ring has slots, so that each
+    # dwell starts two slots further on. The later dwells lack their gates on the first pulse, so their sums go on
+    # from the dwell before and pass 2^30 and then 2^31. The last gate's sum differs from the others in its upper
+    # bits, and it stays in the ring's input register while the others wait in their slots.
+    slots = -(-13 // k) + 1
+    gates = slots + 2
     full = configuration(k, gates, 64, strength=0, lag_shift=16)
     apply_line = s.setup(full)
     s.start_dwell_after_apply(apply_line)
     count = 0
-    for dwell, end_tag in enumerate((False, True, False)):
+    chained = max(n for n in range(1, 5) if k * (64 + 63 * (n - 1)) < 1024)   # power below 2^32
+    for dwell, end_tag in enumerate((False, True, False, True)[:chained]):
         for n in range(64):
             interval = intervals.next()
             if dwell and n == 0:
