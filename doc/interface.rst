@@ -46,7 +46,7 @@ Port                      Dir    Width  Edge    Function
 
 All outputs are driven from flops. The `smp_*` inputs go straight into the input register. The AHB-Lite inputs are
 decoded straight into the output and register flops, without an input register, so that a read returns in its own data
-phase. In functional mode `scan_en` and `test_mode` must be 0.
+phase. In functional mode `scan_en`, `test_mode` and `scan_in` must be 0.
 
 Sample stream
 -------------

@@ -42,7 +42,8 @@ foreach inst [$block getInsts] {
 # ORDER
 # Each chain covers one band of the core from south to north, and runs east and west in turn along rows of flops,
 # so that every hop is short. A synchronizer's first stage never ends a chain, since the chain's output would then
-# load a flop that may go metastable.
+# load a flop that may go metastable. Nor does an SRAM read register, which holds unknown data until the macro's first
+# read and would put it on scan_out in functional mode.
 proc serpentine {flops row_height} {
     set rows {}
     foreach flop [lsort -integer -index 2 $flops] {
@@ -58,8 +59,8 @@ proc serpentine {flops row_height} {
     return [lmap flop $order {lindex $flop 0}]
 }
 
-proc first_stage {inst} {
-    return [regexp {(^|\.)u_\w*sync\.stage1_q} [$inst getName]]
+proc unsuited_end {inst} {
+    return [regexp {(^|\.)u_\w*sync\.stage1_q|(^|\.)read_data_q} [$inst getName]]
 }
 
 set band_height [expr {round($scan_row_height * [$block getDbUnitsPerMicron])}]
@@ -80,7 +81,7 @@ foreach flops $chains {
     if {![llength $flops]} {
         error "scan chain $chain has no flops"
     }
-    for {set index [expr {[llength $flops] - 1}]} {$index > 0 && [first_stage [lindex $flops $index]]} {incr index -1} {}
+    for {set index [expr {[llength $flops] - 1}]} {$index > 0 && [unsuited_end [lindex $flops $index]]} {incr index -1} {}
     set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$previous eq "NULL"} {
