@@ -103,7 +103,9 @@ Each gate has a power sum PW, a short-interval lag sum LS (real and imaginary) a
 
 On the first pulse no lag product is used, because the previous pulse belongs to another dwell. At the longest dwell
 (64 pulses) and the largest K (6) a lag field reaches at most 64 x 6 x 2^22, about 1.6 x 10^9, and PW at most the same,
-so no field can overflow at any allowed setting and no saturation is needed.
+so no field of a well-formed dwell can overflow at any allowed setting and no saturation is needed. A gate that is
+missing from the first pulse of a dwell carries its sums over from the dwell before (see Malformed input), and its fields
+then wrap modulo 2^32.
 
 Moments
 ~~~~~~~
