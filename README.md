@@ -21,16 +21,16 @@ sign-off run are open.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| compute clock (slow, 5% OCV, 3% uncertainty) | 8.51 ns | placed WNS +0.105 ns, TNS 0 (func) | `k3-placement`, a3c9105 |
-| hold (fast) | 0 ns | placed -0.185 ns, before the clock tree | `k3-placement`, a3c9105 |
+| compute clock (slow, 5% OCV, 3% uncertainty) | 8.51 ns | placed WNS -0.055 ns, TNS -0.338 ns (func), CORDIC | `strap-pitch-30`, 718d733 |
+| hold (fast) | 0 ns | placed -0.182 ns, before the clock tree and hold repair | `strap-pitch-30`, 718d733 |
 | throughput | 1 sample a cycle | 1.0 sample a cycle | bench `workload`, a3c9105 |
 | fixed latency | at most 37 cycles, equal for every gate | 27 cycles in every run | bench, a3c9105 |
 | cells | about 32,000 | 54,883 without buffers, 112,184 with them | `k3-placement`, a3c9105 |
 | outline | 2:1, 53% starting utilization | core 2411 x 1202 um, 53.0% | `k3-placement`, a3c9105 |
-| unit depth spread (routed) | within 1.5 ns | 1.018 ns placed | `k3-placement`, a3c9105 |
+| unit depth spread (routed) | within 1.5 ns | 1.502 ns placed (whitening 1.447, lag 0.969, accumulate 0.611, CORDIC -0.055 ns slack) | `strap-pitch-30`, 718d733 |
 | register sinks | at most 24 | 21 on the synthesized netlist | `k3-placement`, a3c9105 |
-| mutants | 26 of 30 and 14 of 20 | passed, 2 and 2 survivors | CI, a3c9105 |
-| coverage (lines, branches) | 90% | passed | CI, a3c9105 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught | sign-off `mutants`, 1e26a25 |
+| coverage (lines, branches) | 90% | 905 of 905 lines, 264 of 265 branches | sign-off `coverage`, 1e26a25 |
 | static IR drop | 3% per rail | not run yet | |
 | DRC, LVS | clean | not run yet | |
 
