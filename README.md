@@ -64,3 +64,17 @@ and the `signoff` command, which is the project's sign-off.
 
 `build/` is kept out of the repository. The locked planned size in `signoff/arcus_spp.limits.toml` is 64,000 cells,
 twice the requirements' estimate of about 32,000. We sized `OVERSAMPLE` against 32,000, as the run record "Trial synthesis and the choice of OVERSAMPLE" explains.
+
+## Open items and known weaknesses
+
+- Mutant survivors with no bench test: an inverted clock on the idle shadow bank's clock gate (the bank loads the same
+  stable snapshot half a cycle early) and the CORDIC's valid input stuck at 1 (it only holds the moment unit's clock
+  gate open, so it changes power and no output). Other seeds leave flops whose lost reset is cleared by reset flops
+  within the minimum reset length, and drain-counter bits that move the fall of PENDING by 4 to 8 `clk` cycles, inside
+  the synchronizers' uncertainty, which the bench does not check cycle by cycle.
+- The locked timing limits give the AHB-Lite input budget to the bus inputs but not to `hresetn`. The AHB-Lite flops
+  reset directly from `hresetn`, so the sign-off configuration adds the same 11 ns budget for it.
+- The ORFS platform's copy of the SRAM Liberty gives the read-data pins a load limit of 6.4e-14 pF, which stops
+  `repair_design`, so the flow reads the PDK's copy.
+- IR drop was estimated at placement with default switching activity only (3.30% on VDD at a 30 um TopMetal1 pitch).
+- The Kogge-Stone adders were not traded for area (see the run record on `OVERSAMPLE`).
