@@ -145,3 +145,4 @@ clean-flow:
 	rm -rf $(FLOW)
 
 include flow/checks.mk
+include flow/backend.mk

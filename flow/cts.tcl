@@ -1,0 +1,26 @@
+source flow/config.tcl
+source flow/libraries.tcl
+set build $::env(BUILD_DIR)
+read_db $build/place.odb
+read_sdc constraints/func.sdc
+source $rc_file
+set_routing_layers -signal Metal2-$top_signal_layer -clock Metal2-$top_signal_layer
+set_dont_use $dont_use
+
+# CLOCK TREE
+# The library's fanout limit of 8 holds for clock nets too, so each leaf buffer drives at most 8 sinks and the
+# trunk is buffered every 100 um.
+set_wire_rc -clock -layer Metal4
+repair_clock_inverters
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+    -repair_clock_nets -apply_ndr none
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+global_connect
+
+# The timing repair runs in later sessions, because the port budgets must be read with the tree in place and
+# OpenSTA takes only one reading of the constraints per session.
+write_db $build/cts_tree.odb
