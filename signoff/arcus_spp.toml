@@ -51,7 +51,7 @@ reason = "configuration snapshot, copied into a shadow bank only under the synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.ack_q", "u_config_sync.busy_q", "u_config_sync.live_bank_q", "u_config_sync.pulse_err_q", "u_config_sync.dwell_err_q"]
+from = ["u_config_sync.ack_q", "u_config_sync.busy_q_reg", "u_config_sync.live_bank_q_reg", "u_config_sync.pulse_err_q", "u_config_sync.dwell_err_q"]
 reason = "acknowledge, busy and status levels into hclk"
 
 # STRUCTURE
@@ -59,6 +59,16 @@ reason = "acknowledge, busy and status levels into hclk"
 what = "unread_input"
 names = ["hburst", "hprot", "hmastlock"]
 reason = "AHB-Lite signals that this slave does not need: every beat is decoded alone, and protection and locking have no meaning for a register file"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ beats are taken alike, so only htrans[1] is read, and no writable field is wider than 16 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "only the ID register has bits above 15, and these bits of its constant 0x5350 are 0, so they always read 0"
 
 # SCAN
 [[inserted]]
