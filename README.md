@@ -8,31 +8,40 @@ magnitudes on the east edge. An AHB-Lite slave on its own clock holds the config
 previous pulse and the accumulators. The block is built at `OVERSAMPLE` = 3 samples a gate, with a fixed latency of 27
 cycles.
 
-![Placed layout](runs/place_layout.png)
-
-The picture shows the placed design of run `k3-placement`: the previous-pulse memories over the west-centre, the power
-accumulator on the north edge and the two lag banks stacked on the south edge over the east-centre.
+The previous-pulse memories stand over the west-centre, the power accumulator on the north edge and the two lag banks
+stacked on the south edge over the east-centre.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, reference model, constraints and the flow through detailed
-placement are in place, and the placed design meets setup at the slow corner. Clock tree, routing, GDS and the full
-sign-off run are open.
+The block is **not signed off**. The RTL, testbench, reference model, constraints and the whole flow to GDS are in place,
+and the first routed database has been through a full sign-off run (run record "First full sign-off run", flow commit
+d2a1d37). Setup misses by 0.962 ns at the accumulator's add after extraction, the SRAM read-data pins are overloaded,
+port buffers are missing and the Metal1 rails touch the macros, so timing, electrical, clocks and LVS fail. The DRC run
+did not finish. Each miss stands in `signoff/pending` with its figure and cause. The RTL is not frozen yet.
+
+![Routed layout](runs/route_layout.png)
+
+The routed and filled layout of run `first-route`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | compute clock (slow, 5% OCV, 3% uncertainty) | 8.51 ns | placed WNS -0.055 ns, TNS -0.338 ns (func), CORDIC | `strap-pitch-30`, 718d733 |
 | hold (fast) | 0 ns | placed -0.182 ns, before the clock tree and hold repair | `strap-pitch-30`, 718d733 |
+| compute clock, routed | 8.51 ns | sign-off setup -0.962 ns (func, slow, extracted), 19 endpoints; flow estimate -0.469 ns | `first-route`, d2a1d37 |
+| hold, routed | 0 ns | +0.010 ns (fast), +0.184 ns (slow), both modes | `first-route`, d2a1d37 |
+| routing | no overflow, no markers | 0 overflow, 0 router violations, 0 antenna violations | `first-route`, d2a1d37 |
+| SRAM clock skew | within 0.3 ns | at most 0.194 ns after the tree | `first-route`, d2a1d37 |
+| gate-level bench, equivalence | pass | gatesim 22 of 22, equiv and rtl passed | `first-route`, d2a1d37 |
 | throughput | 1 sample a cycle | 1.0 sample a cycle | bench `workload`, a3c9105 |
 | fixed latency | at most 37 cycles, equal for every gate | 27 cycles in every run | bench, a3c9105 |
 | cells | about 32,000 | 54,883 without buffers, 112,184 with them | `k3-placement`, a3c9105 |
 | outline | 2:1, 53% starting utilization | core 2411 x 1202 um, 53.0% | `k3-placement`, a3c9105 |
 | unit depth spread (routed) | within 1.5 ns | 1.502 ns placed (whitening 1.447, lag 0.969, accumulate 0.611, CORDIC -0.055 ns slack) | `strap-pitch-30`, 718d733 |
-| register sinks | at most 24 | 21 on the synthesized netlist | `k3-placement`, a3c9105 |
+| register sinks | at most 24 | 21 on the synthesized netlist, 22 on the routed one | `first-route`, d2a1d37 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught | sign-off `mutants`, 1e26a25 |
 | coverage (lines, branches) | 90% | 905 of 905 lines, 264 of 265 branches | sign-off `coverage`, 1e26a25 |
-| static IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| static IR drop | 3% per rail | sign-off read 0.04% and 0.05%, on an average current of 2 uA that is not credible | `first-route`, d2a1d37 |
+| DRC, LVS | clean | LVS fails at the macro edges (Metal1 rails); DRC not finished | `first-route`, d2a1d37 |
 
 ## Layout of the repository
 
@@ -57,7 +66,8 @@ and the `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model self-test, vectors, sign-off function checks with mutants and coverage, flow through global placement with its checks, early sign-off, check self-tests |
-| `make synth`, `make floorplan`, `make pdn`, `make place` | flow stages, each redone when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages to GDS, each redone when the content of its inputs changes |
+| `make scan-shift`, `make four-state` | scan shift through every chain and the four-state reset run on the final netlist |
 | `make flow-ci`, `make place-checks`, `make check-selftest` | the project's own checks on the flow |
 | `signoff run signoff/arcus_spp.toml --only lock,design,bench --out build/bench` | the bench under sign-off |
 | `python3 -m model.gen_vectors` | regenerate `tests/cases/` |
@@ -76,5 +86,8 @@ twice the requirements' estimate of about 32,000. We sized `OVERSAMPLE` against 
   reset directly from `hresetn`, so the sign-off configuration adds the same 11 ns budget for it.
 - The ORFS platform's copy of the SRAM Liberty gives the read-data pins a load limit of 6.4e-14 pF, which stops
   `repair_design`, so the flow reads the PDK's copy.
-- IR drop was estimated at placement with default switching activity only (3.30% on VDD at a 30 um TopMetal1 pitch).
+- IR drop was estimated at placement with default switching activity (3.30% on VDD at a 30 um TopMetal1 pitch). The
+  sign-off IR figure rests on a current that cannot be the block's and is not taken as a result.
+- The routed unit-path script uses estimated parasitics and names the SRAM read path as the accumulator's worst, while
+  sign-off's extraction finds the three-input add 0.96 ns short, so its routed spread (0.969 ns) is not yet trusted.
 - The Kogge-Stone adders were not traded for area (see the run record on `OVERSAMPLE`).
