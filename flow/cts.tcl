@@ -7,6 +7,12 @@ source $rc_file
 set_routing_layers -signal Metal2-$top_signal_layer -clock Metal2-$top_signal_layer
 set_dont_use $dont_use
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own, so that the chip sees one known pin load and drive at each. The clock
+# ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+detailed_placement
+
 # CLOCK TREE
 # The library's fanout limit of 8 holds for clock nets too, so each leaf buffer drives at most 8 sinks and the
 # trunk is buffered every 100 um.

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/memory_hold.tcl
+source flow/memory_clock.tcl
 set build $::env(BUILD_DIR)
 set mode $::env(REPAIR_MODE)
 set ::clock_tree_built 1
@@ -27,8 +28,9 @@ read_sdc constraints/$mode.sdc
 
 # TIMING REPAIR
 if {$mode eq "func"} {
+    centre_memory_clocks 0.08
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 10
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
     repair_memory_hold 0.1 cts
 }
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 20

@@ -28,14 +28,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-repair_design
+# Sign-off extracts at the maximum RC, 12% above the nominal rules, and lost 0.8 ns against the global route on the
+# accumulator's long nets, so long wires are buffered, slew and capacitance get a margin and setup is repaired with
+# 0.4 ns in hand. Buffers are never removed, because that undid the capacitance repair on the memories' outputs.
+repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0.4 -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal
 repair_memory_hold 0.06 grt
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 10
+repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
