@@ -40,6 +40,7 @@ The routed and filled layout of run `first-route`.
 | register sinks | at most 24 | 21 on the synthesized netlist, 22 on the routed one | `first-route`, d2a1d37 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught | sign-off `mutants`, 1e26a25 |
 | coverage (lines, branches) | 90% | 905 of 905 lines, 264 of 265 branches | sign-off `coverage`, 1e26a25 |
+| CI (`bash .ci/run`) | about 20 minutes | 1,176 s, 6 passed, 0 failed | fresh clone, 24efa45 |
 | static IR drop | 3% per rail | sign-off read 0.04% and 0.05%, on an average current of 2 uA that is not credible | `first-route`, d2a1d37 |
 | DRC, LVS | clean | LVS fails at the macro edges (Metal1 rails); DRC not finished | `first-route`, d2a1d37 |
 
