@@ -16,7 +16,9 @@ stacked on the south edge over the east-centre.
 The block is **not signed off**. The RTL, testbench, reference model, constraints and the whole flow to GDS are in place,
 and the first routed database has been through a full sign-off run (run record "First full sign-off run", flow commit
 d2a1d37). Setup misses by 0.962 ns at the accumulator's add after extraction, the SRAM read-data pins are overloaded,
-port buffers are missing and the Metal1 rails touch the macros, so timing, electrical, clocks and LVS fail. The DRC run
+port buffers are missing, one SRAM's read registers are 0.315 ns from its clock and the Metal1 rails touch the macros,
+so timing, electrical, clocks, LVS and the skew script fail. A second pass of the back end (commit eecf3b2: port
+buffers, centred memory clocks, more setup margin, +0.052 ns at global route) has not been routed yet. The DRC run
 did not finish. Each miss stands in `signoff/pending` with its figure and cause. The RTL is not frozen yet.
 
 ![Routed layout](runs/route_layout.png)
@@ -30,7 +32,7 @@ The routed and filled layout of run `first-route`.
 | compute clock, routed | 8.51 ns | sign-off setup -0.962 ns (func, slow, extracted), 19 endpoints; flow estimate -0.469 ns | `first-route`, d2a1d37 |
 | hold, routed | 0 ns | +0.010 ns (fast), +0.184 ns (slow), both modes | `first-route`, d2a1d37 |
 | routing | no overflow, no markers | 0 overflow, 0 router violations, 0 antenna violations | `first-route`, d2a1d37 |
-| SRAM clock skew | within 0.3 ns | at most 0.194 ns after the tree | `first-route`, d2a1d37 |
+| SRAM clock skew | within 0.3 ns | 0.194 ns after the tree, 0.315 ns routed and extracted (u_acc_short) | `first-route`, d2a1d37 |
 | gate-level bench, equivalence | pass | gatesim 22 of 22, equiv and rtl passed | `first-route`, d2a1d37 |
 | throughput | 1 sample a cycle | 1.0 sample a cycle | bench `workload`, a3c9105 |
 | fixed latency | at most 37 cycles, equal for every gate | 27 cycles in every run | bench, a3c9105 |
