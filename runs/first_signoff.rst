@@ -33,7 +33,8 @@ The IR check passed at 0.04% (VDD) and 0.05% (VSS), but its log gives an average
 block's. We do not take that figure as a result until the current is understood.
 
 Own scripts on the routed database: scan shift through all nine chains, the four-state run (no output X or Z after
-reset, RTL and netlist), sink count (largest 22, limit 24) and the SRAM clock skew (all within 0.3 ns) passed. The unit
+reset, RTL and netlist) and sink count (largest 22, limit 24) passed. The SRAM clock skew passed after the tree (0.194
+ns) but fails on the routed database with extracted parasitics: 0.315 ns at `u_acc_short` against 0.3 ns. The unit
 path script read a spread of 0.969 ns with estimated parasitics, but it names the SRAM read path as the accumulator's
 worst (slack 0.466 ns), while sign-off's extraction puts the three-input add at -0.962 ns, so that figure is not yet
 trusted.
