@@ -11,6 +11,12 @@ set_dont_use $dont_use
 # Every signal port gets a buffer of its own, so that the chip sees one known pin load and drive at each. The clock
 # ports are left to the tree.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+# The functional constraints hold scan_in low by case analysis, and buffer_ports passes over a constant port.
+foreach port [get_ports {scan_in[*]}] {
+    set index [regsub {.*\[(\d+)\]} [get_name $port] {\1}]
+    insert_buffer -net [get_nets [get_name $port]] -buffer_cell sg13g2_buf_2 \
+        -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index
+}
 detailed_placement
 
 # CLOCK TREE

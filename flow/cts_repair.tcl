@@ -29,9 +29,10 @@ read_sdc constraints/$mode.sdc
 # TIMING REPAIR
 if {$mode eq "func"} {
     centre_memory_clocks 0.08
+    buffer_memory_outputs 100
     repair_design
     repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
-    repair_memory_hold 0.1 cts
+    repair_memory_hold 0.15 cts
 }
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 20
 detailed_placement

@@ -43,6 +43,16 @@ proc read_register_offsets {memory corner} {
 # register side of the tree, and the skew to those registers must stay within 0.3 ns.
 proc centre_memory_clocks {threshold} {
     foreach memory [memories] {
+        # The tree hangs the three accumulator memories on one net of about 800 um, whose slew at A_CLK broke the
+        # macro's 0.38 ns limit, so a memory that shares its clock net gets a driver of its own at the pin.
+        set clock_pin [[[ord::get_db_block] findInst $memory] findITerm A_CLK]
+        if {[llength [[$clock_pin getNet] getITerms]] > 2} {
+            set box [$clock_pin getBBox]
+            incr ::memory_clock_buffers
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $memory/A_CLK] \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+                -buffer_name memory_clock_$::memory_clock_buffers -net_name memory_clock_net_$::memory_clock_buffers
+        }
         for {set round 1} {$round <= 3} {incr round} {
             set offsets [read_register_offsets $memory slow]
             set centre [expr {([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2}]

@@ -31,3 +31,33 @@ proc repair_memory_hold {margin stage} {
         }
     }
 }
+
+# MEMORY READ DATA
+# A_DOUT may drive 64 fF. Where a read register stands further than the given distance from its pin, a buffer is
+# put at the pin, so that the memory drives only the short wire to it.
+proc buffer_memory_outputs {distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set pin [$iterm getBBox]
+            set far 0
+            foreach load [[$iterm getNet] getITerms] {
+                set box [$load getBBox]
+                if {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin]) > $distance * $dbu} {
+                    set far 1
+                }
+            }
+            if {!$far} continue
+            incr count
+            set net [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+            insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMin]) / $dbu}]] \
+                -buffer_name memory_output_$count -net_name memory_output_net_$count
+        }
+    }
+    puts "memory outputs: $count read data nets buffered at the pin"
+}
