@@ -8,7 +8,7 @@ interface notes (Arcus-SPP interface).
 Views
 -----
 
-The macro is built by `make gds` and the hand-off targets, all from the same routed database.
+The views below are written by `make gds`, all from the same routed database.
 
 ==================  ===============================================================
 View                Contents
@@ -37,7 +37,8 @@ connects them from horizontal TopMetal2 straps with TopVia2 wherever a chip stra
 
 We assumed a chip grid of VDD and VSS TopMetal2 straps at 150 um per net, the VSS straps half way between the VDD ones,
 so that a feed point stands at every such crossing. The static drop of the block is judged from these points, and its
-3% budget is for the block alone. A coarser chip grid lengthens the path on the block's TopMetal1 and raises the drop.
+3% budget is for the block alone. On the first routed database sign-off read 0.46 mV on VDD and 0.56 mV on VSS at
+the workload's 58.6 mW. A coarser chip grid lengthens the path on the block's TopMetal1 and raises the drop.
 
 Clocks and resets
 -----------------
