@@ -1,5 +1,5 @@
 # BACKEND
-.PHONY: cts grt route final gds backend-reports sram-skew backend-selftest backend-signoff
+.PHONY: cts grt route final gds backend-reports sram-skew backend-selftest
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
@@ -74,6 +74,34 @@ backend-selftest: $(FLOW)/cts.odb
 	$(call expect_failure,sram_skew,SKEW_DB=$(SELFTEST)/late_read_register.odb SKEW_REPORT=$(SELFTEST)/sram_skew.txt \
 		$(OPENROAD_RUN) scripts/sram_skew.tcl,sram_skew: FAIL)
 
+# ROUTED CHECKS
+# The project's own scripts on the final database: the SRAM clock skew after the tree and routed (R8), the register
+# sinks of the routed netlist (R5), the per-unit worst paths on the parasitics that the skew check extracts (R4), the
+# floorplan and scan targets, the scan shift through every chain and the four-state run. Every check runs, and the
+# target fails if any of them failed.
+.PHONY: routed-checks signoff
+routed-checks: $(FLOW)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory sram-skew || status=1; \
+	$(SINK_COUNT) $(FLOW)/final.v --report $(FLOW)/reports/final_sink_count.txt || status=1; \
+	test -s $(FLOW)/reports/final_sram_skew.spef || { echo "routed-checks: no extracted parasitics"; status=1; }; \
+	UNIT_PATHS_DB=$(FLOW)/final.odb UNIT_PATHS_SPEF=$(FLOW)/reports/final_sram_skew.spef \
+		UNIT_PATHS_TABLE=$(FLOW)/reports/final_unit_paths.tsv \
+		$(OPENROAD_RUN) scripts/unit_paths.tcl > $(FLOW)/logs/final_unit_paths.log 2>&1 || status=1; \
+	$(PYTHON) scripts/unit_paths.py $(FLOW)/reports/final_unit_paths.tsv --stage routed || status=1; \
+	$(CHECK_FLOORPLAN) $(FLOW)/final.odb 2>&1 | grep -v ORD-0039 || status=1; \
+	$(MAKE) --no-print-directory scan-shift DFTSIM_DATABASE=$(FLOW)/final.odb || status=1; \
+	$(MAKE) --no-print-directory four-state DFTSIM_DATABASE=$(FLOW)/final.odb || status=1; \
+	echo "routed-checks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
 # SIGN-OFF
-backend-signoff: $(FLOW)/final.gds
-	signoff run signoff/arcus_spp.toml --out build/backend/signoff-full
+# From a clean checkout this builds every stage from synthesis to GDS, runs the project's own scripts on the result
+# and then the sign-off command on the whole configuration, recording its figures. It runs outside CI. Both run even
+# when the other fails, and the target fails if either did.
+SIGNOFF_OUT ?= build/signoff-full
+signoff: $(FLOW)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory routed-checks 2>&1 | tee $(FLOW)/logs/routed_checks.log || status=1; \
+	signoff run signoff/arcus_spp.toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
+	exit $$status

@@ -28,7 +28,7 @@ read_sdc constraints/$mode.sdc
 
 # TIMING REPAIR
 if {$mode eq "func"} {
-    centre_memory_clocks 0.08
+    lead_memory_clocks 0.1 0.22
     buffer_memory_outputs 100
     repair_design
     repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal

@@ -115,6 +115,23 @@ foreach {name x y orientation} $plan {
 block_area [expr {$west_x + $macro_width}] $north_y $east_x $core_top
 block_area [expr {$west_x + $macro_width}] $south_y $east_x [expr {$south_y + $macro_height}]
 
+# ROWS
+# The rows, and so the grid's Metal1 followpin rails, stop a halo short of each macro. Rows run through the macros,
+# the rails crossed their Metal1, and the first full sign-off run read 252,405 LVS faults and 175,206 Metal1 spacing
+# markers inside the macro outlines (run record "Second routed database").
+set rows_before [llength [$block getRows]]
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+puts "rows: $rows_before cut into [llength [$block getRows]] at the macros"
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach {name x y orientation} $plan {
+        set macro [[$block findInst $memory($name)] getBBox]
+        if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+            error "row [$row getName] still crosses $name"
+        }
+    }
+}
+
 # PINS
 # Each group is spread evenly over its stretch of edge, in the order given, on the tracks of its layer.
 proc place_edge_pins {names edge from to} {

@@ -38,30 +38,62 @@ proc read_register_offsets {memory corner} {
     return [lmap register [read_registers $memory] {sta::time_sta_ui [expr {[clock_arrival $register $corner] - $memory_arrival}]}]
 }
 
-# Where a memory's read registers are clocked on average more than the given time after its A_CLK at the slow
-# corner, buffers in front of A_CLK take up the difference, one per round. Routing has added about 0.1 ns on the
-# register side of the tree, and the skew to those registers must stay within 0.3 ns.
-proc centre_memory_clocks {threshold} {
+# A memory's clock is led, not centred. Its write inputs get delay cells at the pin wherever they miss the macro's
+# hold of up to 1.05 ns, and those cells delay the long write paths as much as the short ones, so an earlier A_CLK
+# costs the write paths nothing that the hold cells do not give back, and gives the 6.8 ns read path the same time
+# (run record "Third routed database"). The read registers are therefore kept clocked between 0 and 0.2 ns after
+# A_CLK: the pin is moved one buffer up its branch of the tree while the latest register is under the given lead,
+# and gets a buffer in front of it while the latest register is more than the given limit after it. Routing has
+# added up to 0.2 ns on the memory's side, and R8 holds the skew within 0.3 ns.
+proc advance_memory_clock {memory} {
+    set block [ord::get_db_block]
+    set pin [[$block findInst $memory] findITerm A_CLK]
+    set net [$pin getNet]
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} {
+        return 0
+    }
+    set buffer [[lindex $drivers 0] getInst]
+    set inputs [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1 || ![[$buffer getMaster] isCore] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        return 0
+    }
+    set upstream [[lindex $inputs 0] getNet]
+    # The upstream net takes one more load, within the library's fanout limit of 8.
+    if {$upstream eq "NULL" || [llength [$upstream getITerms]] > 8} {
+        return 0
+    }
+    $pin disconnect
+    $pin connect $upstream
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    return 1
+}
+
+proc lead_memory_clocks {lead limit} {
     foreach memory [memories] {
-        # The tree hangs the three accumulator memories on one net of about 800 um, whose slew at A_CLK broke the
-        # macro's 0.38 ns limit, so a memory that shares its clock net gets a driver of its own at the pin.
-        set clock_pin [[[ord::get_db_block] findInst $memory] findITerm A_CLK]
-        if {[llength [[$clock_pin getNet] getITerms]] > 2} {
-            set box [$clock_pin getBBox]
-            incr ::memory_clock_buffers
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $memory/A_CLK] \
-                -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
-                -buffer_name memory_clock_$::memory_clock_buffers -net_name memory_clock_net_$::memory_clock_buffers
-        }
-        for {set round 1} {$round <= 3} {incr round} {
+        for {set round 1} {$round <= 8} {incr round} {
             set offsets [read_register_offsets $memory slow]
-            set centre [expr {([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2}]
-            puts [format "memory clock: %s round %d, read registers %.3f ns after A_CLK" $memory $round $centre]
-            if {$centre <= $threshold} break
-            incr ::memory_clock_buffers
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $memory/A_CLK] \
-                -buffer_name memory_clock_$::memory_clock_buffers -net_name memory_clock_net_$::memory_clock_buffers
+            set earliest [tcl::mathfunc::min {*}$offsets]
+            set latest [tcl::mathfunc::max {*}$offsets]
+            puts [format "memory clock: %s round %d, read registers %.3f to %.3f ns after A_CLK" $memory $round $earliest $latest]
+            if {$latest > $limit} {
+                incr ::memory_clock_buffers
+                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $memory/A_CLK] \
+                    -buffer_name memory_clock_$::memory_clock_buffers -net_name memory_clock_net_$::memory_clock_buffers
+                estimate_parasitics -placement
+                break
+            }
+            if {$latest >= $lead || ![advance_memory_clock $memory]} break
         }
+    }
+    foreach memory [memories] {
+        set offsets [read_register_offsets $memory slow]
+        puts [format "memory clock: %s, read registers %.3f to %.3f ns after A_CLK" $memory \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     }
 }
 set ::memory_clock_buffers 0

@@ -29,8 +29,11 @@ Sign-off's verdict, check by check, as far as the run went before the session en
   netlist renames).
 * Not finished: drc, whose extra rules were still running when the session ended.
 
-The IR check passed at 0.04% (VDD) and 0.05% (VSS), but its log gives an average current of 2 uA, which cannot be the
-block's. We do not take that figure as a result until the current is understood.
+The IR check passed at 0.04% (VDD) and 0.05% (VSS). Its log's "average current" of 2 uA was first read as the
+block's current and doubted; it is the mean current of the 383,495 resistors of the VDD grid model (347,880 for VSS) in
+the electromigration summary. The same logs give the solver's total power as 58.6 mW (49 mA at 1.2 V), fed at the 640
+TopMetal2 crossing points per rail that the configuration lists, with a worst branch current of 0.114 mA on VDD. The drop is taken
+as a result of this run.
 
 Own scripts on the routed database: scan shift through all nine chains, the four-state run (no output X or Z after
 reset, RTL and netlist) and sink count (largest 22, limit 24) passed. The SRAM clock skew passed after the tree (0.194

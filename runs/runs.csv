@@ -4,3 +4,4 @@ k3-placement,2026-12-22,a3c9105,0f37cf56dd,place,54883,1565824,54,0.105,0.000,-0
 strap-pitch-30,2026-12-22,17d359a+,0f37cf56dd,place,54883,1565751,54,-0.055,-0.338,-0.182,,,"TopMetal1 straps every 30 um, centred; IR estimate 3.30% VDD / 1.12% VSS at default activity; unit spread 1.502 ns placed"
 first-route,2026-12-23,d2a1d37,0f37cf56dd,route,54883,1615409,56,-0.469,-2.310,0.010,0,0,"flow reports with estimated RC; sign-off extraction gives setup -0.962 ns at the accumulator add; router violations 0 after three antenna rounds"
 second-route,2026-12-23,eecf3b2,0f37cf56dd,route,54883,1630267,56,-0.214,-0.457,-0.013,0,0,"sign-off extraction (timing and layout groups only); ports and scan_en buffered, setup repaired with margin, long wires buffered; own extraction +0.111 ns"
+third-route,2026-12-23,1d09c20,0f37cf56dd,route,,1632958,56,-0.095,-0.202,0.005,0,0,"sign-off timing and layout groups only; memory read path at u_acc_long with A_CLK 0.5 ns after its read registers; routed SRAM skew 0.396 ns"
