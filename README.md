@@ -19,7 +19,11 @@ d2a1d37). Setup misses by 0.962 ns at the accumulator's add after extraction, th
 port buffers are missing, one SRAM's read registers are 0.315 ns from its clock and the Metal1 rails touch the macros,
 so timing, electrical, clocks, LVS and the skew script fail. A second pass of the back end (commit eecf3b2: port
 buffers, centred memory clocks, more setup margin, +0.052 ns at global route) has not been routed yet. The DRC run
-did not finish. Each miss stands in `signoff/pending` with its figure and cause. The RTL is not frozen yet.
+did not finish. Each miss stands in `signoff/pending` with its figure and cause.
+
+**RTL freeze** is declared at commit a3c9105 (`rtl/` tree 0f37cf56dd), with a die of 2431.20 x 1224.72 um
+(2,977,539 um2) and a core of 2411.04 x 1202.04 um (2,898,166 um2) from the floorplan stage of flow commit 488d340;
+see the run record "RTL freeze". After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ![Routed layout](runs/route_layout.png)
 
@@ -43,7 +47,7 @@ The routed and filled layout of run `first-route`.
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught | sign-off `mutants`, 1e26a25 |
 | coverage (lines, branches) | 90% | 905 of 905 lines, 264 of 265 branches | sign-off `coverage`, 1e26a25 |
 | CI (`bash .ci/run`) | about 20 minutes | 1,176 s, 6 passed, 0 failed | fresh clone, 24efa45 |
-| static IR drop | 3% per rail | sign-off read 0.04% and 0.05%, on an average current of 2 uA that is not credible | `first-route`, d2a1d37 |
+| static IR drop | 3% per rail | 0.04% (VDD) and 0.05% (VSS) at 58.6 mW, fed at 640 TopMetal2 crossings per rail | `first-route`, d2a1d37 |
 | DRC, LVS | clean | LVS fails at the macro edges (Metal1 rails); DRC not finished | `first-route`, d2a1d37 |
 
 ## Layout of the repository
@@ -89,8 +93,8 @@ twice the requirements' estimate of about 32,000. We sized `OVERSAMPLE` against 
   reset directly from `hresetn`, so the sign-off configuration adds the same 11 ns budget for it.
 - The ORFS platform's copy of the SRAM Liberty gives the read-data pins a load limit of 6.4e-14 pF, which stops
   `repair_design`, so the flow reads the PDK's copy.
-- IR drop was estimated at placement with default switching activity (3.30% on VDD at a 30 um TopMetal1 pitch). The
-  sign-off IR figure rests on a current that cannot be the block's and is not taken as a result.
+- IR drop was estimated at placement with default switching activity (3.30% on VDD at a 30 um TopMetal1 pitch), with
+  the grid fed at its pins; sign-off, fed at the assumed TopMetal2 crossings, reads 0.04%. The two were not reconciled.
 - The routed unit-path script uses estimated parasitics and names the SRAM read path as the accumulator's worst, while
   sign-off's extraction finds the three-input add 0.96 ns short, so its routed spread (0.969 ns) is not yet trusted.
 - The Kogge-Stone adders were not traded for area (see the run record on `OVERSAMPLE`).
