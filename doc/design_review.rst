@@ -63,8 +63,10 @@ those runs are in the run records and the README.
    * - R8
      - SRAM read at the slow corner leaves about 1.1 ns for wire and skew, not 1.3 ns.
      - minor
-     - Read registers at the macro pins, skew between `A_CLK` and them held within 0.3 ns.
-     - skew report after clock tree and routing
+     - Read registers at the macro pins, skew between `A_CLK` and them held within 0.3 ns. The clock repair leads each
+       memory's `A_CLK` so that its read registers are clocked 0 to 0.2 ns after it, and buffers read data whose
+       register stands over 100 um from the pin.
+     - skew report after clock tree and routing (`make sram-skew`); sign-off `slack` on the read paths
    * - R9
      - `VDD!` is only 38.8 um tall at the macro's pin edge and lies at a different height in each orientation, so a
        uniform Metal5 pitch can miss it.

@@ -1,8 +1,9 @@
 # BACKEND
-.PHONY: cts grt route final gds backend-reports sram-skew backend-selftest
+.PHONY: cts grt route eco final gds backend-reports sram-skew backend-selftest
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -13,7 +14,9 @@ $(FLOW)/grt.hash: $(FLOW)/cts.odb FORCE
 	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/route_global.tcl flow/memory_hold.tcl,$(OPENROAD) -version)
 $(FLOW)/route.hash: $(FLOW)/grt.odb FORCE
 	$(call hash,$< $(SETTINGS) flow/route_detail.tcl,$(OPENROAD) -version)
-$(FLOW)/final.hash: $(FLOW)/route.odb FORCE
+$(FLOW)/eco.hash: $(FLOW)/route.odb FORCE
+	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/eco_extract.tcl flow/eco.tcl flow/memory_hold.tcl,$(OPENROAD) -version)
+$(FLOW)/final.hash: $(FLOW)/eco.odb FORCE
 	$(call hash,$< $(SETTINGS) flow/finish.tcl,$(OPENROAD) -version)
 
 # TIMING REPORTS
@@ -44,6 +47,12 @@ $(FLOW)/grt.odb: $(FLOW)/grt.hash
 $(FLOW)/route.odb: $(FLOW)/route.hash
 	$(call run_logged,$(OPENROAD_RUN) flow/route_detail.tcl,$(FLOW)/logs/route.log)
 	@grep -E 'DRT-0199|DRT-0198|violations' $(FLOW)/logs/route.log | tail -n 3
+# The ECO repairs the routed database on its own extraction, read at the sign-off corners' capacitance, and routes
+# again only the nets that it changed.
+$(FLOW)/eco.odb: $(FLOW)/eco.hash
+	$(call run_logged,$(OPENROAD_RUN) flow/eco_extract.tcl,$(FLOW)/logs/eco_extract.log)
+	$(call run_logged,$(OPENROAD_RUN) flow/eco.tcl,$(FLOW)/logs/eco.log)
+	@grep '^eco:' $(FLOW)/logs/eco.log
 $(FLOW)/final.odb: $(FLOW)/final.hash
 	$(call run_logged,$(OPENROAD_RUN) flow/finish.tcl,$(FLOW)/logs/final.log)
 	@cat $(FLOW)/reports/final_checks.txt
@@ -100,8 +109,9 @@ routed-checks: $(FLOW)/final.gds
 # and then the sign-off command on the whole configuration, recording its figures. It runs outside CI. Both run even
 # when the other fails, and the target fails if either did.
 SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_JOBS ?= $(shell nproc)
 signoff: $(FLOW)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory routed-checks 2>&1 | tee $(FLOW)/logs/routed_checks.log || status=1; \
-	signoff run signoff/arcus_spp.toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
+	signoff run signoff/arcus_spp.toml -D flow=$(FLOW) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
 	exit $$status

@@ -182,14 +182,15 @@ def clock_source(net, memo):
 
 
 def scan_loads(net, seen=None):
-    """The scan inputs and output ports that a net reaches, through buffers."""
+    """The scan inputs and output ports that a net reaches, through buffers and the delay cells of hold repair."""
     seen = seen if seen is not None else set()
     found = [("port", bterm.getName()) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
     for iterm in net.getITerms():
         inst = iterm.getInst()
         if iterm.isInputSignal() and iterm.getMTerm().getName() == "SCD":
             found.append(("flop", inst))
-        elif iterm.isInputSignal() and inst.getMaster().getName().startswith("sg13g2_buf_") and inst.getName() not in seen:
+        elif (iterm.isInputSignal() and inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+              and inst.getName() not in seen):
             seen.add(inst.getName())
             output = inst.findITerm("X").getNet()
             if output is not None:

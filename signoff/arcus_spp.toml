@@ -3,10 +3,14 @@ design = "design.json"
 # The die is about 3 mm2, so every check gets three times its usual time.
 patience = 3
 
+# The flow's build folder; make signoff passes its own.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"

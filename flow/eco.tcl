@@ -1,0 +1,123 @@
+source flow/config.tcl
+source flow/libraries.tcl
+source flow/memory_hold.tcl
+set build $::env(BUILD_DIR)
+set ::clock_tree_built 1
+# Setup is repaired with 0.1 ns in hand, and hold, at the memory pins too, with 0.05 ns.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+read_db $build/route.odb
+source $rc_file
+set_wire_rc -clock -layer Metal4
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-$top_signal_layer -clock Metal2-$top_signal_layer
+set_dont_use $dont_use
+
+# ROUTED PARASITICS
+# From flow/eco_extract.tcl, each corner at its own capacitance.
+foreach corner $corners {
+    read_spef -corner $corner $build/eco_$corner.spef
+}
+read_sdc constraints/func.sdc
+puts [format "eco: before, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
+
+# SNAPSHOT
+# Each cell's master and place before the ECO, to find what it changed.
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# MEMORY HOLD CELLS
+# The hold cells at the memory inputs were sized on estimated wires, one 0.66 ns cell a round, and they delay the
+# long write paths as much as the short ones. Where such a pin misses setup, each of its cells, from the pin back,
+# takes the smallest delay cell that leaves the pin's hold at both corners at least the margin.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set trimmed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slack_max] eq "" || [get_property $pin slack_max] >= $eco_setup_margin} continue
+        set net [$iterm getNet]
+        while 1 {
+            set drivers [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? $load : [continue]}}]
+            if {[llength $drivers] != 1} break
+            set cell [[lindex $drivers 0] getInst]
+            if {![string match *_memory_hold_* [$cell getName]]} break
+            set original [[$cell getMaster] getName]
+            foreach candidate $delay_cells {
+                if {$candidate eq $original} break
+                replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells $candidate] 0]
+                if {[get_property $pin slack_min] >= $eco_hold_margin} {
+                    incr trimmed
+                    break
+                }
+                replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells $original] 0]
+            }
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+}
+puts "eco: $trimmed memory hold cells made smaller"
+puts [format "eco: after trimming, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
+repair_memory_hold $eco_hold_margin eco
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -max_buffer_percent 2
+# The cells that keep their master are locked, so that legalization moves only the new and resized ones.
+set placed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        lappend placed $inst
+    }
+}
+foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts [format "eco: after repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
+
+# REROUTE
+# A net whose pins changed or moved loses its wires and is routed again; every other wire stays.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+if {[dict size $touched]} {
+    set route_arguments [list -output_drc $build/reports/eco_violations.rpt -verbose 1]
+    detailed_route {*}$route_arguments
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas sg13g2_antennanp
+        detailed_route {*}$route_arguments
+    }
+}
+check_antennas -report_file $build/reports/eco_antennas.txt
+if {![design_is_routed]} {
+    error "the design has unrouted nets after the ECO"
+}
+global_connect
+write_db $build/eco.odb
