@@ -19,7 +19,7 @@ edge, and the hold report showed every sample input 2.3 ns short::
 
 Hold repair then put delay cells on every input. The constraints are now read once per session, with the tree in
 place and its parasitics estimated, and each mode is repaired in its own session. The same input then met hold with
-the reference pin that the sign-off helper chose.
+the reference pin that the sign-off command's `at_mean_arrival` procedure chose.
 
 Memory input hold
 -----------------
