@@ -50,15 +50,15 @@ supply straps run upright over the whole core.
 | gate-level bench, equivalence | pass | gatesim 22 of 22 with latency 27 on the final netlist, equiv and rtl passed | `final-eco`, 9ee8cb8 |
 | throughput | 1 sample a cycle | 1.0 sample a cycle | bench `workload`, a3c9105 |
 | fixed latency | at most 37 cycles, equal for every gate | 27 cycles in every run, RTL and final netlist | `final-eco`, 9ee8cb8 |
-| cells | about 32,000 | 54,879 logic cells, 62,707 placed before fill, 112,184 from synthesis with ABC's buffers | `final-eco`, 9ee8cb8 |
+| cells | about 32,000 | 54,879 logic cells, 62,709 placed before fill, 112,184 from synthesis with ABC's buffers | `final-eco`, 9ee8cb8 |
 | outline | 2:1, 53% starting utilization | core 2411.04 x 1202.04 um (2.006:1), 53.0%; 56.3% after routing | `final-eco`, 9ee8cb8 |
 | unit depth spread, routed (R4) | within 1.5 ns | 1.084 ns (whitening 1.563, lag 1.394, accumulate 0.479, CORDIC 1.120 ns slack, nominal extraction) | `final-eco`, 9ee8cb8 |
 | register sinks (R5) | at most 24 | 22 on the routed netlist (u_lag.y_i_q[53]) | `final-eco`, 9ee8cb8 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught | `final-eco`, 9ee8cb8 |
 | coverage (lines, branches) | 90% | 905 of 905 lines, 264 of 265 branches | `final-eco`, 9ee8cb8 |
-| CI (`bash .ci/run`) | about 20 minutes | 1,159 s, 6 passed, 0 failed | fresh clone, 78c5e9b |
+| CI (`bash .ci/run`) | about 20 minutes | 1,544 s, 6 passed, 0 failed (1,159 s at 78c5e9b on an idle machine; this run shared the cores with a rebuild) | fresh clone, 812c605 |
 
-Stage run times of `final-eco` on 8 threads: synthesis 106 s, floorplan 7 s, grid 4 s, global placement and scan
+Stage run times of `final-eco` on 8 threads: synthesis 106 s (its netlist dates from 718d733 and its inputs have not changed since), floorplan 7 s, grid 4 s, global placement and scan
 443 s, detailed placement 44 s, clock tree and repairs 197 s, global route 785 s, detailed route 2,141 s, ECO 677 s,
 fill and views 19 s, GDS 14 s (4,437 s), and sign-off 70 minutes on 10 cores.
 
