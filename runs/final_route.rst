@@ -89,3 +89,9 @@ short lag bank's add; the worst hold is the scan path into `acc_short_im[0]`. DR
 0.044% on VSS; power 59.04 mW at the typical corner on the `workload` run. Mutants 29 of 30 and 19 of 20, coverage
 905 of 905 lines and 264 of 265 branches, gate simulation 22 of 22 runs with a latency of 27 cycles on the final
 netlist. The excerpt is `runs/final_signoff_excerpt.txt`, and the run's figures are in `runs/signoff.csv`.
+
+A second run on the same database with the release bars (`signoff run signoff/arcus_spp.toml --release -j 7 --out
+build/signoff-release`, 26 minutes) read::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS arcus_spp: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -18,7 +18,8 @@ SIGNOFF_OUT=build/signoff-final`), unless the row names another run.
 
 **Sign-off verdict: SIGNOFF PASS, 29 checks passed** (`signoff run signoff/arcus_spp.toml` in full, func and shift at the slow,
 typical and fast corners; excerpt in `runs/final_signoff_excerpt.txt`, record in `runs/final_route.rst`). The
-pending list is empty.
+pending list is empty. A later run with the release bars on the same database (`signoff run signoff/arcus_spp.toml
+--release`) read SIGNOFF PASS with 30 checks, its 18 recorded figures within 2% of `runs/signoff.csv`.
 
 The routed database is the cut-row pass (rows stop 12 um short of each macro, memory clocks led on their read
 registers) with a scripted ECO on the routed database (`flow/eco.tcl`), which repaired the last setup and hold
