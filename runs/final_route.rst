@@ -95,3 +95,9 @@ build/signoff-release`, 26 minutes) read::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS arcus_spp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A rebuild from a clean clone of 2fb16e4 through `make signoff` (171 minutes, 8 threads) gave byte-identical
+`synth.v`, `final.def` and `final.v`, a GDS that differs only in its BGNLIB and BGNSTR date fields, passing own
+routed checks, and::
+
+    SIGNOFF PASS arcus_spp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record

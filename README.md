@@ -121,8 +121,9 @@ twice the requirements' estimate of about 32,000. We sized `OVERSAMPLE` against 
   the block's tightest path.
 - The ECO reads the flow's extraction at sign-off's corner capacitance (1.12 and 0.88 times nominal), which matched
   sign-off's slack to the picosecond on the database before the ECO; it is a timing view for repair, not a check.
-- `make signoff` has been run on the build folder whose stages were current (the figures above). A rebuild of every
-  stage from a clean clone of 2fb16e4 through `make signoff`, on 8 threads, gave a byte-identical synthesized netlist,
-  final DEF and final netlist, the same ECO figures, and a GDS that differs only in the date fields of its library
-  and structure headers; its own routed checks passed. Its sign-off run had not finished at this commit.
+- A rebuild of every stage from a clean clone of 2fb16e4 through `make signoff`, on 8 threads (171 minutes), gave a
+  byte-identical synthesized netlist, final DEF and final netlist, the same ECO figures, and a GDS that differs only
+  in the date fields of its library and structure headers; its own routed checks passed and its sign-off run read
+  SIGNOFF PASS, 28 checks, with the same figures (setup +0.100 ns, hold +0.052 ns, 59.04 mW). Outside the project's
+  own checkout the lock check has nothing to compare and reads not applicable.
 - The Kogge-Stone adders were not traded for area (see the run record on `OVERSAMPLE`).
