@@ -59,7 +59,9 @@ Moment stream
 -------------
 
 `mom_valid` is high for one cycle for each complete gate of the last pulse of a dwell, exactly 24 + K cycles (27 at
-K = 3) after the cycle in which that gate's last sample was on `smp_*`. Gates leave in the order they arrived. The data
+K = 3) after the cycle in which that gate's last sample was on `smp_*`. The requirements bound this latency at 37 cycles
+at K = 4 and two cycles fewer for each sample fewer, so 35 cycles at the built K = 3. Gates leave in the order they
+arrived. The data
 outputs hold their last values while `mom_valid` is low, and are 0 after `rst_n`.
 
 AHB-Lite transfers

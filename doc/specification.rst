@@ -28,6 +28,7 @@ pulses per dwell (N)            1 to 64, programmed
 sample rate                     one sample per `clk` cycle, sustained
 gate rate                       at most one gate every K cycles
 fixed latency                   24 + K cycles (27 at K = 3)
+latency bound                   37 cycles at K = 4, 35 at K = 3
 ==============================  =====================================================
 
 Normal operation
@@ -214,8 +215,9 @@ phase to velocity, unfolding, weighting     `spp_moment`          18 + K .. 23 +
 output register                             `spp_moment`          24 + K
 ==========================================  ====================  ==============
 
-The fixed latency is therefore 24 + K cycles: 27 at K = 3 and 28 at the planned K = 4, within the bound of
-37. It is the same for every gate and
+The fixed latency is therefore 24 + K cycles: 27 at K = 3 and 28 at the planned K = 4. The requirements' bound is 37
+cycles at K = 4 and two cycles fewer for each sample fewer, so 35 cycles at the built K = 3, and the design is 8 cycles
+inside it at K = 3 and 9 at K = 4. It is the same for every gate and
 dwell, and does not depend on the gap between samples. The accumulator's stage takes the rounding of the last lag
 product's sum, the gate sum, the bank select and the 32-bit add, so the whitening multiply, lag multiply, accumulate and
 CORDIC stages have about the same depth.

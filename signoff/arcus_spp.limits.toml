@@ -40,7 +40,7 @@ modes = ["func", "shift"]
 output_ns = [0.0, 3.4]
 
 [[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hmastlock", "hwdata", "hready"]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hmastlock", "hwdata", "hready"]
 modes = ["func", "shift"]
 input_ns = [0.0, 11.0]
 
@@ -76,9 +76,13 @@ min = 1.0
 
 [[goal]]
 figure = "bench_max_latency_cycles"
-max = 37
+max = 35
 
 [[goal]]
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 2977540

@@ -23,13 +23,6 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The AHB-Lite slave resets straight from hresetn, which AHB-Lite releases synchronously to hclk, so the reset is a bus
-# input with the bus budget and its recovery and removal are timed.
-[[timing.port]]
-name = ["hresetn"]
-modes = ["func", "shift"]
-input_ns = [0.0, 11.0]
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -50,7 +50,7 @@ supply straps run upright over the whole core.
 | power | (reported) | 59.04 mW at typical on the `workload` run (macros 17.0, clock 10.1, leakage 0.014 mW) | `final-eco`, 9ee8cb8 |
 | gate-level bench, equivalence | pass | gatesim 22 of 22 with latency 27 on the final netlist, equiv and rtl passed | `final-eco`, 9ee8cb8 |
 | throughput | 1 sample a cycle | 1.0 sample a cycle | bench `workload`, a3c9105 |
-| fixed latency | at most 37 cycles, equal for every gate | 27 cycles in every run, RTL and final netlist | `final-eco`, 9ee8cb8 |
+| fixed latency | at most 35 cycles at the built K = 3 (37 at K = 4), equal for every gate | 27 cycles in every run, RTL and final netlist | `final-eco`, 9ee8cb8 |
 | cells | about 32,000 | 54,879 logic cells, 62,709 placed before fill, 112,184 from synthesis with ABC's buffers | `final-eco`, 9ee8cb8 |
 | outline | 2:1, 53% starting utilization | core 2411.04 x 1202.04 um (2.006:1), 53.0%; 56.3% after routing | `final-eco`, 9ee8cb8 |
 | unit depth spread, routed (R4) | within 1.5 ns | 1.084 ns (whitening 1.563, lag 1.394, accumulate 0.479, CORDIC 1.120 ns slack, nominal extraction) | `final-eco`, 9ee8cb8 |
@@ -105,8 +105,6 @@ twice the requirements' estimate of about 32,000. We sized `OVERSAMPLE` against 
   gate open, so it changes power and no output). Other seeds leave flops whose lost reset is cleared by reset flops
   within the minimum reset length, and drain-counter bits that move the fall of PENDING by 4 to 8 `clk` cycles, inside
   the synchronizers' uncertainty, which the bench does not check cycle by cycle.
-- The locked timing limits give the AHB-Lite input budget to the bus inputs but not to `hresetn`. The AHB-Lite flops
-  reset directly from `hresetn`, so the sign-off configuration adds the same 11 ns budget for it.
 - The ORFS platform's copy of the SRAM Liberty gives the read-data pins a load limit of 6.4e-14 pF, which stops
   `repair_design`, so the flow reads the PDK's copy.
 - IR drop was estimated at placement with default switching activity (3.30% on VDD at a 30 um TopMetal1 pitch), with
