@@ -325,8 +325,13 @@ Clock gating and scan
 
 Clock gates (`sg13g2_slgcp_1`, in `spp_clock_gate`) sit on the moment unit's pipeline, on each shadow bank, on the hold
 registers and on the register file. The moment unit's enable is the OR of the valid tags of its own stages and of the gate entering it, so the
-clock runs until the last gate has left. Each shadow bank's gate opens only for its copy, the hold registers' gate only
-for an accepted APPLY, and each configuration register's gate only for its write. The test enable of every gate is `scan_en`.
+clock runs until the last gate has left. With `scan_en` low, the moment unit's clock rises at the end of a cycle only
+while the compute side is in reset or some gate is in its cycles 8 + K to 24 + K (17 edges for a lone gate), and it
+stays low from cycle 25 + K of the last gate until the next gate's sums arrive. Each shadow bank's gate opens only for
+its copy, the hold registers' gate only for an accepted APPLY, and each configuration register's gate only for its
+write. Apart from `rst_n`, a shadow bank therefore changes only at the rising `clk` edge that ends the cycle of its copy,
+the edge at which `ack` rises, and keeps its old value through the falling edge before it. The test enable of every
+gate is `scan_en`.
 
 All flops are scan flops (`sg13g2_sdfrbpq`) in nine chains: chains 0 to 7 on `clk` and chain 8 on `hclk`, so no chain
 crosses a domain. In `shift` both clocks run at 40 ns with `scan_en` and `test_mode` at 1.
@@ -373,6 +378,9 @@ drivers and loads                     `sg13g2_buf_8` on clocks, `sg13g2_buf_2` o
 unit depth spread after routing       within 1.5 ns (whitening, lag product, accumulate, CORDIC)
 register sinks after routing          at most 24 for every register of the main pipeline
 SRAM clock skew                       within 0.3 ns between each `A_CLK` and its read registers
+`clk` tree skew                       within 0.35 ns over all registers, 0.25 ns within a unit, at slow
+`clk` insertion delay                 at most 2.5 ns from the pin to any register, at slow
+`hclk` tree skew and insertion delay  within 0.35 ns, at most 2.5 ns, at slow
 ====================================  ==========================================================
 
 Port delays count from the mean clock arrival at the registers.
@@ -380,3 +388,13 @@ Port delays count from the mean clock arrival at the registers.
 The SRAM read path sets the tightest margin. The macro gives data 6.4 ns after its clock at the slow corner, 6.8 ns with
 derate, and with 0.26 ns of uncertainty and 0.33 ns of setup about 1.1 ns remains for wire and skew. This is why the read
 registers stand at the macro pins and the skew is held within 0.3 ns.
+
+The clock tree targets follow from the same budget. The uncertainty of 3% is kept for jitter and for the chip's own
+clock, so the skew of the block's tree comes out of the stages' logic time. At 0.35 ns it costs a path launched at the
+latest register and captured at the earliest 4% of the period, and it stays well under the 1.1 ns that the memory read
+leaves for wire and skew. The critical stages sit inside single units, whose registers share the lower levels of the
+tree, so a unit is held to 0.25 ns. The insertion delay follows from the core's size. At a fanout of 8 and a buffer
+every 100 um the tree needs 12 to 13 buffer levels of about 0.12 ns at the slow corner, and the clock gates of the
+moment unit and the configuration banks add about 0.2 ns on their branches, so about 2.3 ns is needed and 2.5 ns is
+allowed. The chip balances its own tree to the `clk` and `hclk` pins and must allow for this delay behind them.
+Gated and free branches are balanced to the same mean, so the gates' delay is not a skew.

@@ -1,5 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
+source flow/memory_clock.tcl
+source flow/clock_balance.tcl
 set build $::env(BUILD_DIR)
 read_db $build/place.odb
 read_sdc constraints/func.sdc
@@ -27,6 +29,7 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
     -repair_clock_nets -apply_ndr none
+balance_clock_tree clk
 
 # LEGALIZATION
 detailed_placement
