@@ -146,3 +146,4 @@ clean-flow:
 
 include flow/checks.mk
 include flow/backend.mk
+include flow/gating_rules.mk
