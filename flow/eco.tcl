@@ -62,11 +62,50 @@ foreach inst [$block getInsts] {
 puts "eco: $trimmed memory hold cells made smaller"
 puts [format "eco: after trimming, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 
+# MEMORY HOLD AFTER SETUP REPAIR
+# The setup repair speeds up paths into the memories, and a memory pin that then misses hold gets the smallest delay
+# cell that meets it, since a 0.66 ns cell there turned +0.107 ns of setup into -0.086 ns (run record "Clock tree
+# balance"). A pin that the largest cell does not mend gets another cell in the next round.
+proc repair_memory_hold_small {margin cells} {
+    set inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins [$inst getName]/*] {
+            if {[get_property $pin direction] eq "input" && [get_name $pin] ne "A_CLK"} {
+                lappend inputs $pin
+            }
+        }
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+        set late [lmap pin $inputs {expr {[get_property $pin slack_min] ne "" && [get_property $pin slack_min] < $margin ? $pin : [continue]}}]
+        puts "eco: memory hold round $round, [llength $late] inputs under $margin ns"
+        if {![llength $late]} break
+        foreach pin $late {
+            incr ::memory_hold_cells
+            set name eco_memory_hold_$::memory_hold_cells
+            insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -buffer_name $name -net_name ${name}_net
+            # The tool appends a number to the names it is given, so the new cell is found as the pin's driver.
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set cell [get_cells -of_objects $driver]
+            foreach master $cells {
+                replace_cell $cell [lindex [get_lib_cells $master] 0]
+                if {[get_property $pin slack_min] >= $margin} break
+            }
+            puts [format "eco: %s %s, hold %.3f ns, setup %.3f ns" [get_full_name $pin] [get_property $cell ref_name] \
+                [get_property $pin slack_min] [get_property $pin slack_max]]
+        }
+    }
+}
+
 # REPAIR
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
-repair_memory_hold $eco_hold_margin eco
+repair_memory_hold_small $eco_hold_margin $delay_cells
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
+repair_memory_hold_small $eco_hold_margin $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -max_buffer_percent 2
+puts [format "eco: repaired before legalization, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
+report_checks -path_delay max -corner slow -group_path_count 3 -format end
 # The cells that keep their master are locked, so that legalization moves only the new and resized ones.
 set placed {}
 foreach inst [$block getInsts] {
