@@ -101,6 +101,9 @@ proc repair_memory_hold_small {margin cells} {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
 repair_memory_hold_small $eco_hold_margin $delay_cells
+# At sign-off's capacitance a long net can break its load's slew limit, which the earlier stages met on estimated and
+# nominal wires (u_acc_long's A_DIN[48] read 0.658 ns against 0.595 ns), so slew and capacitance are repaired here too.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
 repair_memory_hold_small $eco_hold_margin $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -max_buffer_percent 2
