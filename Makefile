@@ -100,16 +100,21 @@ place-checks: $(FLOW)/place.odb
 	$(PYTHON) scripts/unit_paths.py $(FLOW)/reports/unit_paths.tsv --stage placed || status=1; \
 	exit $$status
 
-# LAYOUT PICTURE
+# LAYOUT PICTURES
+# The placed picture shows the macros, keep-outs and supply pins. The unit picture colours every cell by its unit,
+# from the final DEF once the flow has written it, else from the placed one.
 LAYOUT_IMAGE := runs/place_layout.png
+UNITS_IMAGE := runs/layout_units.png
 comma := ,
 LEFS := $(subst $() ,$(comma),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+UNITS_DEF = $(if $(wildcard $(FLOW)/final.def),$(FLOW)/final.def,$(FLOW)/place.def)
 layout-image: $(FLOW)/place.odb
 	@printf 'read_db %s\nwrite_def %s\n' $< $(FLOW)/place.def > $(FLOW)/write_def.tcl
 	@$(OPENROAD_RUN) $(FLOW)/write_def.tcl > $(FLOW)/logs/write_def.log 2>&1
 	klayout -zz -r scripts/layout_image.py -rd layout=$(FLOW)/place.def -rd lefs=$(LEFS) -rd image=$(LAYOUT_IMAGE)
+	klayout -zz -r scripts/layout_units.py -rd layout=$(UNITS_DEF) -rd lefs=$(LEFS) -rd image=$(UNITS_IMAGE)
 
 # CHECK SELF-TEST
 # Each check must fail on its bad input in tests/cases/flow, with the message that names the fault.
@@ -146,4 +151,5 @@ clean-flow:
 
 include flow/checks.mk
 include flow/backend.mk
+include flow/views.mk
 include flow/gating_rules.mk

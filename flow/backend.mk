@@ -105,13 +105,30 @@ routed-checks: $(FLOW)/final.gds
 	exit $$status
 
 # SIGN-OFF
-# From a clean checkout this builds every stage from synthesis to GDS, runs the project's own scripts on the result
-# and then the sign-off command on the whole configuration, recording its figures. It runs outside CI. Both run even
+# From a clean checkout this builds every stage from synthesis to GDS, runs the project's own scripts on the result,
+# writes the hand-off views and then runs the sign-off command on the whole configuration, recording its figures. It runs outside CI. Both run even
 # when the other fails, and the target fails if either did.
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_JOBS ?= $(shell nproc)
 signoff: $(FLOW)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory routed-checks 2>&1 | tee $(FLOW)/logs/routed_checks.log || status=1; \
+	$(MAKE) --no-print-directory views 2>&1 | tee $(FLOW)/logs/views.log || status=1; \
 	signoff run signoff/arcus_spp.toml -D flow=$(FLOW) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
 	exit $$status
+
+# CHIP GRID
+# Power and IR drop with the chip's TopMetal2 straps at the coarsest pitch that the integration notes allow, in an
+# output folder of its own. signoff reads PARTIAL on a run of some checks, so its items are read too.
+CHIP_GRID_PITCH ?= 600
+CHIP_GRID_OUT ?= build/chip-grid-$(CHIP_GRID_PITCH)
+.PHONY: chip-grid-ir
+chip-grid-ir: $(FLOW)/final.gds
+	@mkdir -p $(FLOW)/chip_grid
+	@SOURCES_DB=$(FLOW)/final.odb SOURCES_PITCH=$(CHIP_GRID_PITCH) SOURCES_TABLE=1 \
+		SOURCES_OUTPUT=$(FLOW)/chip_grid/sources_$(CHIP_GRID_PITCH).toml \
+		$(OPENROAD_RUN) scripts/power_sources.tcl > $(FLOW)/logs/chip_grid_sources.log 2>&1
+	@signoff run signoff/chip_grid.toml -D flow=$(FLOW) -D sources=$(FLOW)/chip_grid/sources_$(CHIP_GRID_PITCH).toml \
+		--only power,ir -j $(SIGNOFF_JOBS) --out $(CHIP_GRID_OUT) 2>&1 | tee $(FLOW)/logs/chip_grid_ir.log
+	@! grep -Eq '^(FAIL|ERROR)' $(FLOW)/logs/chip_grid_ir.log
+	@grep -Eq '^PASS +ir ' $(FLOW)/logs/chip_grid_ir.log

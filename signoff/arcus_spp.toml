@@ -23,6 +23,16 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# VIEWS
+# The LEF and the timing models that the chip takes, committed in views/ and written again by make views.
+[[rebuilt]]
+committed = "views/arcus_spp.lef"
+built = "$flow/views/arcus_spp.lef"
+
+[[rebuilt]]
+committed = "views/arcus_spp_*.lib"
+built = "$flow/views/arcus_spp_*.lib"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
