@@ -97,13 +97,17 @@ proc repair_memory_hold_small {margin cells} {
     }
 }
 
+# SLEW
+# At sign-off's capacitance a long net can break its load's slew limit, which the earlier stages met on estimated and
+# nominal wires (u_acc_long's A_DIN[48] read 0.658 ns against 0.595 ns). The repair runs ahead of the incremental
+# global route, inside which it stops on nets whose routes do not reach every pin (RSZ-0074).
+repair_design -slew_margin 5 -cap_margin 5
+puts [format "eco: after the slew repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
+
 # REPAIR
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
 repair_memory_hold_small $eco_hold_margin $delay_cells
-# At sign-off's capacitance a long net can break its load's slew limit, which the earlier stages met on estimated and
-# nominal wires (u_acc_long's A_DIN[48] read 0.658 ns against 0.595 ns), so slew and capacitance are repaired here too.
-repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
 repair_memory_hold_small $eco_hold_margin $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -max_buffer_percent 2
