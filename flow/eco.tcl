@@ -102,6 +102,31 @@ proc repair_memory_hold_small {margin cells} {
 # nominal wires (u_acc_long's A_DIN[48] read 0.658 ns against 0.595 ns). The repair runs ahead of the incremental
 # global route, inside which it stops on nets whose routes do not reach every pin (RSZ-0074).
 repair_design -slew_margin 5 -cap_margin 5
+# repair_design reads such a net on its own estimate and can leave it, so the drivers of memory inputs still over
+# 0.5 ns of slew at the slow corner are sized up, one drive strength at a time.
+proc pin_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    sta::time_sta_ui [tcl::mathfunc::max [$vertex slew rise max] [$vertex slew fall max]]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins [$inst getName]/*] {
+        if {[get_property $pin direction] ne "input" || [get_name $pin] eq "A_CLK"} continue
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} continue
+        set cell [get_cells -of_objects $driver]
+        while {[pin_slew $pin] > 0.5 && [regexp {^(sg13g2_.*_)(\d+)$} [get_property $cell ref_name] -> family size]} {
+            set larger [lsort -integer [lmap lib_cell [get_lib_cells -quiet ${family}*] {
+                set name [get_name $lib_cell]
+                expr {[regexp "^${family}(\\d+)\$" $name -> other] && $other > $size ? $other : [continue]}
+            }]]
+            if {![llength $larger]} break
+            replace_cell $cell [lindex [get_lib_cells ${family}[lindex $larger 0]] 0]
+            puts [format "eco: %s driver %s now %s, slew %.3f ns" [get_full_name $pin] [get_full_name $cell] \
+                [get_property $cell ref_name] [pin_slew $pin]]
+        }
+    }
+}
 puts [format "eco: after the slew repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 
 # REPAIR
