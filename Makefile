@@ -151,5 +151,6 @@ clean-flow:
 
 include flow/checks.mk
 include flow/backend.mk
+include flow/signoff_checks.mk
 include flow/views.mk
 include flow/gating_rules.mk

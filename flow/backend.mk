@@ -106,7 +106,8 @@ routed-checks: $(FLOW)/final.gds
 
 # SIGN-OFF
 # From a clean checkout this builds every stage from synthesis to GDS, runs the project's own scripts on the result,
-# writes the hand-off views and then runs the sign-off command on the whole configuration, recording its figures. It runs outside CI. Both run even
+# writes the hand-off views, runs the sign-off command on the whole configuration, recording its figures, and then the
+# project's timing scripts on sign-off's own extraction (flow/signoff_checks.mk). It runs outside CI. Both run even
 # when the other fails, and the target fails if either did.
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_JOBS ?= $(shell nproc)
@@ -115,6 +116,7 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory routed-checks 2>&1 | tee $(FLOW)/logs/routed_checks.log || status=1; \
 	$(MAKE) --no-print-directory views 2>&1 | tee $(FLOW)/logs/views.log || status=1; \
 	signoff run signoff/arcus_spp.toml -D flow=$(FLOW) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory signoff-checks SIGNOFF_OUT=$(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/logs/signoff_checks.log || status=1; \
 	exit $$status
 
 # CHIP GRID

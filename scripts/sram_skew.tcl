@@ -1,23 +1,29 @@
-source flow/config.tcl
-source flow/libraries.tcl
-source flow/memory_clock.tcl
-set ::clock_tree_built 1
-read_db $::env(SKEW_DB)
-source $rc_file
-set_wire_rc -clock -layer Metal4
-set limit 0.3
-
 # PARASITICS
-# A routed database is extracted, any other is estimated from its placement.
-if {[[ord::get_db_block] designIsRouted 0]} {
-    define_process_corner -ext_model_index 0 slow
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef [file rootname $::env(SKEW_REPORT)].spef
-    read_spef [file rootname $::env(SKEW_REPORT)].spef
+# On sign-off's extraction the session holds one corner. Otherwise a routed database is extracted with the flow's
+# nominal rules and timed at both corners, and any other is estimated from its placement.
+if {[info exists ::env(VIEW_SIGNOFF_OUT)]} {
+    source scripts/signoff_view.tcl
+    set database $::env(VIEW_DB)
 } else {
-    estimate_parasitics -placement
+    source flow/config.tcl
+    source flow/libraries.tcl
+    set ::clock_tree_built 1
+    set database $::env(SKEW_DB)
+    read_db $database
+    source $rc_file
+    set_wire_rc -clock -layer Metal4
+    if {[[ord::get_db_block] designIsRouted 0]} {
+        define_process_corner -ext_model_index 0 slow
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef [file rootname $::env(SKEW_REPORT)].spef
+        read_spef [file rootname $::env(SKEW_REPORT)].spef
+    } else {
+        estimate_parasitics -placement
+    }
+    read_sdc constraints/func.sdc
 }
-read_sdc constraints/func.sdc
+source flow/memory_clock.tcl
+set limit 0.3
 
 # SKEW
 set failures 0
@@ -40,7 +46,7 @@ foreach macro [memories] {
         }
     }
 }
-puts $report "sram_skew: [expr {$failures ? "FAIL" : "PASS"}] (limit $limit ns, $::env(SKEW_DB))"
+puts $report "sram_skew: [expr {$failures ? "FAIL" : "PASS"}] (limit $limit ns, $database, [join $corners {, }])"
 close $report
 puts [exec cat $::env(SKEW_REPORT)]
 exit [expr {$failures > 0}]

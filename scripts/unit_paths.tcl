@@ -1,14 +1,23 @@
-source flow/config.tcl
-source flow/libraries.tcl
-read_db $::env(UNIT_PATHS_DB)
-read_sdc constraints/func.sdc
-source $rc_file
-# Routed timing reads extracted parasitics; placed timing estimates them from the placement.
-if {[info exists ::env(UNIT_PATHS_SPEF)]} {
-    read_spef -corner slow $::env(UNIT_PATHS_SPEF)
+# TIMING VIEW
+# On sign-off's extraction the session holds one corner. Otherwise routed timing reads the flow's own extraction at
+# slow with the tree propagated, and placed timing estimates wires from the placement with ideal clocks.
+if {[info exists ::env(VIEW_SIGNOFF_OUT)]} {
+    source scripts/signoff_view.tcl
 } else {
-    estimate_parasitics -placement
+    source flow/config.tcl
+    source flow/libraries.tcl
+    set corner slow
+    read_db $::env(UNIT_PATHS_DB)
+    set ::clock_tree_built [info exists ::env(UNIT_PATHS_SPEF)]
+    read_sdc constraints/func.sdc
+    source $rc_file
+    if {$::clock_tree_built} {
+        read_spef -corner slow $::env(UNIT_PATHS_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
 }
+set path_delay [expr {[info exists ::env(UNIT_PATHS_DELAY)] ? $::env(UNIT_PATHS_DELAY) : "max"}]
 
 # WORST PATH OF EACH UNIT
 # A unit's paths are those that end at the data inputs of its registers or at its memories' pins. Recovery paths
@@ -33,7 +42,7 @@ foreach {unit prefix} {whitening u_whiten. lag_product u_lag. accumulate u_accum
         continue
     }
     set worst ""
-    foreach path [find_timing_paths -path_delay max -to $endpoints -group_path_count 1 -corner slow] {
+    foreach path [find_timing_paths -path_delay $path_delay -to $endpoints -group_path_count 1 -corner $corner] {
         if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
             set worst $path
         }
