@@ -40,7 +40,8 @@ those runs are in the run records and the README.
      - serious
      - Every unit cut to about 6 to 7 ns. The accumulate stage takes the last rounding, the gate sum, the bank select
        and the 32-bit add.
-     - flow script `unit_paths` on placed and routed timing
+     - flow script `unit_paths` on placed timing, and on sign-off's own slow-corner extraction of the final database
+       (`make signoff-checks`)
    * - R5
      - A whitening sample bit drives 48 partial products. Synthesis merges equal copies. CORDIC direction bits and
        lag-unit registers were not replicated.
@@ -66,7 +67,8 @@ those runs are in the run records and the README.
      - Read registers at the macro pins, skew between `A_CLK` and them held within 0.3 ns. The clock repair leads each
        memory's `A_CLK` so that its read registers are clocked 0 to 0.2 ns after it, and buffers read data whose
        register stands over 100 um from the pin.
-     - skew report after clock tree and routing (`make sram-skew`); sign-off `slack` on the read paths
+     - skew report after clock tree and routing (`make sram-skew`), and on sign-off's own extraction at the slow and
+       fast corners (`make signoff-checks`); sign-off `slack` on the read paths
    * - R9
      - `VDD!` is only 38.8 um tall at the macro's pin edge and lies at a different height in each orientation, so a
        uniform Metal5 pitch can miss it.
@@ -98,8 +100,8 @@ those runs are in the run records and the README.
        either reset value of `hreadyout`.
      - serious
      - The AHB-Lite flops reset directly from `hresetn`, which AHB-Lite releases synchronously. `hresetn` is timed as a
-       synchronous input with recovery and removal checks.
-     - bench `regs`, `reset_both`; sign-off timing
+       synchronous input with the AHB-Lite input budget of the locked limits, and recovery and removal checks.
+     - bench `regs`, `reset_both`; sign-off timing (its port budget and the recovery and removal paths)
    * - F1
      - An out-of-range gate count or dwell length written over AHB-Lite cannot be refused, because the ERROR response must
        start in the first data-phase cycle, before `hwdata` is known.

@@ -1,0 +1,80 @@
+Clock tree balance
+==================
+
+Sign-off read a `clk` skew of 0.528 ns and a mean insertion delay of 2.282 ns at the slow corner on run `final-eco`
+(`clock_skew_ns`, `clock_latency_ns`). We read its own clock arrivals at every register (the `sink` lines of its slow
+func timing) and traced the early and late registers through the tree on its slow-corner parasitics.
+
+Cause
+-----
+
+The arrivals grouped by unit at sign-off, slow corner, run `final-eco`:
+
+==================  =========  =============  ======
+unit                registers  range (ns)     mean
+==================  =========  =============  ======
+`u_moment`          1669       2.061 - 2.267  2.220
+`u_config_sync`     398        2.174 - 2.324  2.210
+`u_aligner`         243        2.177 - 2.369  2.324
+`u_whiten`          496        2.180 - 2.379  2.327
+`u_prev_buffer`     118        2.318 - 2.381  2.347
+`u_lag`             567        2.204 - 2.473  2.357
+`u_accum`           396        2.210 - 2.589  2.407
+==================  =========  =============  ======
+
+Three faults of the tree, none of them a choice of the clock plan, made the spread:
+
+* The tree builder balances each clock gate's subtree against the free register tree with its own delay model. It put
+  five `sg13g2_buf_16` delay buffers (about 0.12 ns each) ahead of the free tree's root, one too many, so the moment
+  unit's subtree and the configuration banks' subtrees were about 0.15 ns early on average. The log reads
+  `Path depth 12 - 13` for the free tree and `11 - 12` for the moment unit's.
+* 22 branch buffers one level above the leaves drove one register each directly, beside their leaf buffers, so those
+  registers were one buffer level (0.14 to 0.2 ns) early. `u_whiten.clear_q[12]_reg` on `clkbuf_6_0_0_clk_regs` is
+  one of them.
+* Branch nets one level above the leaves near the memories are long. `clkbuf_6_40_0_clk_regs` stands at y = 469 um
+  above `u_acc_long` and drives five leaf buffers 235 um below it across 330 um (0.27 pF, 0.31 ns slew at the far
+  leaf), so the accumulator's address and read registers there came 0.2 ns after the rest of their unit. The led
+  memory clocks are not the cause: the memories' `A_CLK` pins hang on their own macro tree, and the read registers
+  stand 0.03 to 0.14 ns after them.
+
+The tightest path (`u_accum.keep_old_q[2]_reg` to `u_accum.acc_short_re[26]_reg`, +0.100 ns) has both registers on
+the same branch, 0.036 ns apart, so the skew cost the block no setup there.
+
+Fix
+---
+
+`flow/clock_balance.tcl` runs in the clock tree stage right after the tree is built, on placement parasitics at the
+slow corner. It gives each register hung on a branch net a leaf buffer of its own, then removes whole delay buffers
+ahead of the free tree while that lowers the skew over every `clk` register. The long branch nets were left as they
+are, since they are what the tree builder places around the macros.
+
+===============================  ==============  ==============
+tree stage, slow, placement      before          after
+===============================  ==============  ==============
+skew over 3,889 registers        0.430 ns        0.203 ns
+free tree                        2.342 - 2.622   2.369 - 2.510
+moment unit subtree              2.192 - 2.405   2.307 - 2.405
+leaf buffers added               -               22
+delay buffers ahead of the tree  5               4
+after the repairs                0.414 ns        0.189 ns
+===============================  ==============  ==============
+
+The setup and hold figures after the tree were +0.317 ns and +0.062 ns (func, slow and fast), against +0.313 and
++0.061 ns before, and global routing ended with no overflow, +0.235 ns setup and +0.003 ns hold (before: +0.099 and
++0.049 ns).
+
+Routing and the ECO
+-------------------
+
+Detailed routing ended with no violation and no antenna net. On the balanced tree the routed database read -0.456 ns
+of setup and -0.032 ns of hold at sign-off's corner capacitance before the ECO (-0.382 and -0.003 ns on run
+`final-eco`). The ECO stage then needed two mends, each found by a run and kept in `flow/eco.tcl`:
+
+* Its setup repair reached +0.107 ns, but four memory inputs then missed hold, and the memory hold repair put a
+  0.66 ns delay cell on each. One of them, `u_acc_short`'s `A_DIN[58]`, lies on the accumulator's write, and the
+  stage ended at -0.086 ns. A pin now gets the smallest delay cell that meets its hold (three `sg13g2_dlygate4sd1_1`
+  and one `sd2`), and setup is repaired again; the stage ends at +0.107 ns and +0.051 ns.
+* Sign-off's electrical check then read one slew miss, `u_acc_long`'s `A_DIN[48]` at 0.658 ns against 0.595 ns, on a
+  long net from a `sg13g2_buf_2` that the flow had sized on nominal wires. `repair_design` found it but left it, so
+  the stage now sizes up the driver of any memory input over 0.5 ns (`place6633` to `sg13g2_buf_4`, 0.344 ns).
+  `repair_design` inside the incremental global route stopped on RSZ-0074, so it runs ahead of it.
