@@ -2,22 +2,47 @@ Arcus-SPP integration notes
 ===========================
 
 Arcus-SPP is delivered as one hard macro, `arcus_spp`, for the two polarization channels of the receiver chip. These
-notes give what the chip needs to place it, feed it and clock it. The ports and their behaviour are tabulated in the
-interface notes (Arcus-SPP interface).
+notes give what the chip needs to place it, feed it, clock it and time it. The ports and their behaviour are tabulated
+in the interface notes (Arcus-SPP interface). Figures come from the release run named in the README (section Release
+1.0) unless a line names another run.
 
 Views
 -----
 
-The views below are written by `make gds`, all from the same routed database.
+`make views` writes every view into `build/flow/views/` from the final database and the committed constraints, and
+`make signoff` runs it. The LEF and the timing models are also committed in `views/` (`make views-update` copies
+them there), and sign-off's rebuilt check holds the committed copies equal to those of every rebuild.
 
-==================  ===============================================================
-View                Contents
-==================  ===============================================================
-GDS                 the full layout, the kit's cells and SRAM macros included
-DEF, netlist        the final placement and routing, and the Verilog netlist without fill cells
-SPEF                parasitics extracted from the final database
-SDC                 `constraints/func.sdc` and `constraints/shift.sdc`
-==================  ===============================================================
+=======================  =============================  ============================================================
+View                     File                           Contents
+=======================  =============================  ============================================================
+GDS                      `arcus_spp.gds`                the signed-off layout, the kit's cells and SRAM macros included
+LEF abstract             `arcus_spp.lef`                outline, every signal pin on its layer, the TopMetal1 straps as
+                                                        `VDD` and `VSS` pins, Metal1 to Metal5 obstructed outside the
+                                                        pins, antenna gate and diffusion area of each signal pin
+timing models            `arcus_spp_slow.lib`,          `func` mode at slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+                         `arcus_spp_typ.lib`,           and fast (1.32 V, -40 C), each written with only its own corner
+                         `arcus_spp_fast.lib`           loaded and without driving cells or loads
+netlists                 `arcus_spp.v`,                 the final netlist without fill cells, and the same with supply
+                         `arcus_spp_pg.v`               pins for the chip's LVS
+SPEF                     `arcus_spp_{slow,typ,fast}`    the kit's extraction rules at sign-off's corner capacitance
+                         `.spef`                        (1.12, 1.00 and 0.88 times nominal)
+SDC                      `arcus_spp_func.sdc`,          each mode's constraints with the interface file merged in
+                         `arcus_spp_shift.sdc`
+per-stage slack table    `runs/stage_slack.rst`         worst setup at slow and hold at fast of every register stage,
+                                                        port group, memory access and the AHB-Lite slave
+=======================  =============================  ============================================================
+
+`make views` checks them before it ends. The LEF's outline and pins must equal the final DEF's. A one-instance top
+built from the LEF and the slow model, under the block's own port budgets, must give each port group's worst setup
+and hold slack within 25 ps of the routed block's at derates of 1.0. `make views-selftest` shows the check failing on
+a LEF with one pin moved by a track and on a fast model written with the slow corner also loaded.
+
+The models carry no on-chip variation, since `write_timing_model` drops the derates. With the chip's own 5% derate on
+top, a model's input paths read up to 0.45 ns optimistic in setup (bus inputs) and 0.25 ns in hold (sample inputs),
+and outputs about 0.1 ns pessimistic. The chip should keep that margin at the block's ports or take the block's own
+figures from the slack table. There is no `shift` model. The SDC files source the sign-off command's SDC helpers
+(`/opt/signoff/sdc.tcl`), which the chip's timing tool must also read.
 
 Signal pins
 -----------
@@ -28,20 +53,8 @@ stand in the gap between the two north macros, near the centre. Pins on the east
 north edge Metal2. Signals inside the macro use Metal1 to Metal5 only, so the chip can route over it on TopMetal1
 and TopMetal2 wherever no supply strap lies.
 
-Supplies
---------
-
-The macro has one supply pair, `VDD` (1.2 V) and `VSS`. Its supply pins are the vertical TopMetal1 straps of its
-own grid, 2.2 um wide and alternating between the two nets across the whole core, each net at a 30 um pitch. The chip
-connects them from horizontal TopMetal2 straps with TopVia2 wherever a chip strap crosses a block strap of the same net.
-
-We assumed a chip grid of VDD and VSS TopMetal2 straps at 150 um per net, the VSS straps half way between the VDD ones,
-so that a feed point stands at every such crossing. The static drop of the block is judged from these points, and its
-3% budget is for the block alone. On the first routed database sign-off read 0.46 mV on VDD and 0.56 mV on VSS at
-the workload's 58.6 mW. A coarser chip grid lengthens the path on the block's TopMetal1 and raises the drop.
-
-Clocks and resets
------------------
+Clocks, latency and resets
+--------------------------
 
 =========  =========  ===================================================================================
 Port       Period     Notes
@@ -52,6 +65,98 @@ Port       Period     Notes
 `hresetn`  none       fabric reset, released synchronously to `hclk` by the AHB-Lite fabric
 =========  =========  ===================================================================================
 
-Each clock has its own balanced tree inside the macro, rooted at its pin, and the port budgets of the constraints count
-from the mean clock arrival at the macro's registers. The chip's tree therefore balances to the `clk` and `hclk` pins,
-and the insertion delay inside the macro comes on top.
+Each clock has its own balanced tree inside the macro, rooted at its pin, and the port budgets of the constraints
+count from the mean clock arrival at the macro's registers. The chip's tree balances to the `clk` and `hclk` pins,
+and the insertion delay below comes on top. The figures are sign-off's own clock arrivals at every register of the
+final database, on its extraction at each corner.
+
+=======  ======  =================================  ========  =============================================
+Clock    Corner  Insertion delay, min / mean / max  Skew      Source
+=======  ======  =================================  ========  =============================================
+`clk`    slow    2.188 / 2.255 / 2.498 ns           0.310 ns  `make signoff-checks` on sign-off's extraction
+`clk`    typ     mean 1.41 ns                       -         sign-off's `clock_arrival` figure
+`clk`    fast    0.924 / 0.953 / 1.083 ns           0.158 ns  `make signoff-checks` on sign-off's extraction
+`hclk`   slow    1.270 / 1.350 / 1.381 ns           0.111 ns  `make signoff-checks` on sign-off's extraction
+`hclk`   typ     mean 0.86 ns                       -         sign-off's `clock_arrival` figure
+`hclk`   fast    0.547 / 0.580 / 0.597 ns           0.050 ns  `make signoff-checks` on sign-off's extraction
+=======  ======  =================================  ========  =============================================
+
+The memories' `A_CLK` pins are led on their read registers and arrive at 2.085 to 2.290 ns at slow.
+
+The moments of a gate leave on `mom_*` exactly 27 cycles after the cycle in which the gate's last sample was on
+`smp_*` (24 + K cycles at K = 3), the same for every gate and dwell. The requirements bound it at 35 cycles at K = 3
+(37 at K = 4). `rst_n` must be held low for at least 4 `hclk` cycles (80 ns) and `hresetn` for at least 2 `hclk`
+cycles (40 ns), as the specification's section Resets gives.
+
+Scan
+----
+
+All flops are scan flops in nine chains, none crossing a clock domain. In `shift` both clocks run at 40 ns with
+`scan_en` and `test_mode` at 1. In functional mode `scan_en` and `test_mode` must be held at 0 and every `scan_in`
+low, since the functional constraints time the block with `scan_in` at 0.
+
+==========  =======  =====  ====================================================
+Chain       Clock    Flops  Ends
+==========  =======  =====  ====================================================
+0 to 6      `clk`    487    `scan_in[0..6]` to `scan_out[0..6]`
+7           `clk`    480    `scan_in[7]` to `scan_out[7]`
+8           `hclk`   440    `scan_in[8]` to `scan_out[8]`
+==========  =======  =====  ====================================================
+
+Supplies and IR drop
+--------------------
+
+The macro has one supply pair, `VDD` (1.2 V) and `VSS`. Its supply pins are the vertical TopMetal1 straps of its
+own grid, 2.2 um wide and alternating between the two nets across the whole core, each net at a 30 um pitch. The chip
+connects them from horizontal TopMetal2 straps with TopVia2 wherever a chip strap crosses a block strap of the same
+net. The block has no horizontal supply layer above its Metal1 rails in the cell area, so a block strap that no chip
+strap crosses is fed only through the rails.
+
+Sign-off judges the block's static drop from feed points at an assumed chip grid of TopMetal2 straps at 150 um per
+net, VSS half way between the VDD straps, with the workload's activity. The drop grows slowly with the chip's pitch,
+because the block's TopMetal1 straps are wide and close:
+
+===========================================  ==============  ==============  ===================================
+Chip straps (feed points per net)            VDD             VSS             Run
+===========================================  ==============  ==============  ===================================
+150 um (640), as signed off                  0.044% at most  0.044% at most  `balanced-tree`
+300 um (320)                                 0.044%          0.047%          `final-eco`
+600 um (160)                                 0.062%          0.062%          `balanced-tree` before the slew mend
+1200 um, one strap per net (80)              0.206%          0.234%          `final-eco`
+one pair at the south edge (80)              0.330%          0.296%          `final-eco`
+outermost block strap, west and east (16)    1.712%          1.770%          `final-eco`
+two points at the southern corners (2)       4.805% (fails)  4.084% (fails)  `final-eco`
+===========================================  ==============  ==============  ===================================
+
+Each run is `signoff run signoff/chip_grid.toml --only power,ir` at the workload's 59.04 to 59.10 mW, with feed points
+from `scripts/power_sources.tcl` (`make chip-grid-ir CHIP_GRID_PITCH=600` writes and runs the 600 um case). The
+`final-eco` rows are on the database before the clock tree was balanced, whose 150 um run gave the signed-off
+0.040% and 0.044% exactly; the 600 um run is on the balanced tree's database before its ECO's one slew mend.
+
+We therefore ask the chip for TopMetal2 straps of each net at 600 um or less, crossing every block strap, which keeps
+the block under 0.07% and leaves nearly all of the budget to the chip, since the two levels' drops add. The block's
+own 3% still holds at one strap pair per net, and even when only the outermost block strap of each net is fed on the
+west and east edges (1.71% VDD, 1.77% VSS); two feed points at the southern corners break it (4.81% VDD).
+
+An earlier estimate at placement read 3.30% with the grid fed at its pins. Three things separate it from sign-off's
+figure, each measured by changing one input at a time on the same database. The estimate used OpenROAD's default
+switching activity, which puts 517 mW on the final database at the slow corner against the workload's 59.04 mW at
+typical; under it the hottest 50 x 25 um window draws 4.80 mW against 0.203 mW. It used the resistances that the
+platform's RC file stores (Metal1 1.37 ohm/sq, vias 2 ohm) where sign-off takes the PDK's (0.135 ohm/sq, 20 ohm),
+which lowers the drop 2.6 times under default activity. The feed points matter least: on the final database, default
+activity read 1.71% fed at the pins and 1.82% at the 150 um crossings. The 3.30% belongs to an older placement; the
+same method on today's placed database reads 1.66%.
+
+What the chip must check
+------------------------
+
+* Antennas across the block edge. The LEF gives each signal pin's gate and diffusion area, but no partial metal areas
+  or ratios, so the chip's antenna check must count the block's gates on the nets that it routes to the pins.
+* Density with the chip's fill. The block holds no metal fill; its density over TopMetal1 and TopMetal2 and the
+  chip's fill around the macro are the chip's to check.
+* TopMetal2 over the block. The chip may route TopMetal2 across the block, and TopMetal1 between the supply straps;
+  its straps must cross the block's at 600 um or less per net (above).
+* Clock insertion and hold at the ports with the chip's own derates, against the slack table rather than the models'
+  figures alone.
+* Dynamic drop, which static IR does not cover. Every worst spot of the static runs lies at clock tree and memory hold
+  buffers.
