@@ -23,17 +23,18 @@ moment unit's own registers (velocity scaling and unfolding) are placed west of 
 The figures below come from the run `balanced-tree` unless a row names another: a fresh clone with an empty build
 folder, built through every stage by `make gds` at commit 94adf19, whose ECO stage was then mended twice (b99b629)
 and redone with the stages after it, since no earlier stage's inputs changed; its `make signoff` ran at 2825c10 (the
-views committed from that database). `make signoff-checks` on its sign-off folder ran at 2cb781d.
+views committed from that database). `make signoff-checks` on its sign-off folder ran at 502e0d4.
 
 **Sign-off verdict: SIGNOFF PASS, 29 checks passed** (`signoff run signoff/arcus_spp.toml` in full, func and shift at the slow, typical
 and fast corners, under the amended limits, with `die_area_um2` and `bench_max_latency_cycles` among the goals judged;
-excerpt in `runs/balanced_tree_signoff_excerpt.txt`, record in `runs/clock_balance.rst`). The pending list is empty.
+excerpt in `runs/balanced_tree_signoff_excerpt.txt`, record in `runs/clock_balance.rst`). No sign-off check is on the pending list; one row of the project's own clock-tree script is (below).
 In the clone the lock check reads not applicable, since it has nothing to compare outside the project's own checkout;
 in the checkout `signoff run signoff/arcus_spp.toml --only lock,design,bench` passed at faaec76 under the amended
 limits. The release-bar run (`--release`) was not made on this database: it stays for release 1.0 (below).
 
-The project's own scripts passed: the routed checks inside `make signoff`, the views check, and the timing scripts on
-sign-off's own extraction (all but the clock tree's skew within `u_accum`, 0.264 ns against 0.25 ns, which stands in `signoff/pending`).
+The project's own routed checks inside `make signoff` and the views check passed. The timing scripts on sign-off's own
+extraction (`make signoff-checks`, run after `make signoff` because the clone's recipe predates it) passed but for the
+clock tree's skew within `u_accum`, 0.264 ns against 0.25 ns, which stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit a3c9105 (`rtl/` tree 0f37cf56dd), with a die of 2431.20 x 1224.72 um
 (2,977,539 um2) and a core of 2411.04 x 1202.04 um (2,898,166 um2); see the run record "RTL freeze". After freeze an
@@ -51,10 +52,10 @@ pin the smallest delay cell that meets its hold and sizes up drivers of memory i
 | hold, routed | 0 ns | sign-off WNS +0.052 ns (func and shift, fast), +0.133 ns typical, +0.228 ns slow; TNS 0 everywhere | `balanced-tree`, 2825c10 |
 | routing | no overflow, no markers | 0 overflow (17.73% of resources), 0 router violations, 0 antenna violations after the ECO | `balanced-tree`, 2825c10 |
 | DRC, LVS | clean | DRC 0 markers over 862 KLayout rules; LVS clean | `balanced-tree`, 2825c10 |
-| `clk` tree (specification, Timing targets) | skew 0.35 ns, 0.25 ns in a unit, insertion 2.5 ns, at slow | skew 0.310 ns (sign-off's own figure 0.310, from 0.528), insertion 2.188 / 2.255 / 2.498 ns min / mean / max; within units 0.064 to 0.149 ns except `u_accum` 0.264 ns (miss, pending) | `balanced-tree`, 2cb781d |
-| `hclk` tree | skew 0.35 ns, insertion 2.5 ns, at slow | skew 0.111 ns, insertion up to 1.381 ns | `balanced-tree`, 2cb781d |
-| SRAM clock skew (R8) | within 0.3 ns | 0.219 ns at slow (u_acc_short), under 0.1 ns at fast, on sign-off's extraction | `balanced-tree`, 2cb781d |
-| unit depth spread, routed (R4) | within 1.5 ns | 1.163 ns on sign-off's slow extraction (whitening +1.238, lag +0.977, accumulate +0.075, CORDIC +0.682 ns worst setup; `u_accum.keep_old_q[3]_reg` to `acc_short_im[26]_reg`) | `balanced-tree`, 2cb781d |
+| `clk` tree (specification, Timing targets) | skew 0.35 ns, 0.25 ns in a unit, insertion 2.5 ns, at slow | skew 0.310 ns (sign-off's own figure 0.310, from 0.528), insertion 2.188 / 2.255 / 2.498 ns min / mean / max; within units 0.064 to 0.149 ns except `u_accum` 0.264 ns (miss, pending) | `balanced-tree`, 502e0d4 |
+| `hclk` tree | skew 0.35 ns, insertion 2.5 ns, at slow | skew 0.111 ns, insertion up to 1.381 ns | `balanced-tree`, 502e0d4 |
+| SRAM clock skew (R8) | within 0.3 ns | 0.219 ns at slow (u_acc_short), under 0.1 ns at fast, on sign-off's extraction | `balanced-tree`, 502e0d4 |
+| unit depth spread, routed (R4) | within 1.5 ns | 1.163 ns on sign-off's slow extraction (whitening +1.238, lag +0.977, accumulate +0.075, CORDIC +0.682 ns worst setup; `u_accum.keep_old_q[3]_reg` to `acc_short_im[26]_reg`) | `balanced-tree`, 502e0d4 |
 | register sinks (R5) | at most 24 | 22 on the routed netlist (u_lag.y_i_q[53]) | `balanced-tree`, 2825c10 |
 | static IR drop | 3% per rail | 0.044% (0.532 mV) on the worse rail, fed at 640 assumed TopMetal2 crossings per rail (150 um per net); 0.062% at 600 um per net (`make chip-grid-ir`, see the integration notes) | `balanced-tree`, 2825c10 |
 | power | (reported) | 59.10 mW at typical on the `workload` run (macros 17.0, clock 10.2, leakage 0.014 mW) | `balanced-tree`, 2825c10 |
