@@ -9,7 +9,7 @@ gds: $(FLOW)/final.gds
 
 # STAGE INPUTS
 $(FLOW)/cts.hash: $(FLOW)/place.odb FORCE
-	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/cts.tcl flow/cts_repair.tcl flow/memory_hold.tcl flow/memory_clock.tcl,$(OPENROAD) -version)
+	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/memory_hold.tcl flow/memory_clock.tcl,$(OPENROAD) -version)
 $(FLOW)/grt.hash: $(FLOW)/cts.odb FORCE
 	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/route_global.tcl flow/memory_hold.tcl,$(OPENROAD) -version)
 $(FLOW)/route.hash: $(FLOW)/grt.odb FORCE
@@ -118,6 +118,17 @@ signoff: $(FLOW)/final.gds
 	signoff run signoff/arcus_spp.toml -D flow=$(FLOW) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory signoff-checks SIGNOFF_OUT=$(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/logs/signoff_checks.log || status=1; \
 	exit $$status
+
+# RELEASE
+# The release: make signoff from this checkout, then sign-off's release bars in an output folder of their own, read
+# against the figures that the recording run has just written to runs/signoff.csv. It fails if either fails.
+RELEASE_OUT ?= build/signoff-release
+.PHONY: release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_OUT=$(SIGNOFF_OUT)
+	signoff run signoff/arcus_spp.toml -D flow=$(FLOW) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) 2>&1 \
+		| tee $(FLOW)/logs/signoff_release.log
+	@grep -q '^SIGNOFF PASS' $(FLOW)/logs/signoff_release.log
 
 # CHIP GRID
 # Power and IR drop with the chip's TopMetal2 straps at the coarsest pitch that the integration notes allow, in an

@@ -171,10 +171,134 @@ proc balance_free_tree {port} {
     puts "clock balance: $best chain buffers removed ahead of the free tree of $port"
 }
 
+# MACRO CROSSINGS
+# The tree builder places a branch buffer at its branch point without regard to the macros, which block Metal1 to
+# Metal4. Where a buffer's loads lie across a memory from it, the router takes its whole loaded net over or round the
+# macro: in run balanced-tree the compute clock's branch buffer clkbuf_6_40_0_clk_regs sat north of u_acc_long and
+# drove five leaf buffers in the channel south of it over 1,198 um of wire, so that its registers in u_accum came
+# 0.24 ns after the clock's mean (run record "Clock tree balance"). Where most of a buffer's loads lie across a macro,
+# the buffer is moved to their centroid, so that the crossing falls on its input net, which carries only the buffer's
+# pin, or on the wire to the fewer loads that stay behind. The tree builder's dummy loads (clkload*) only balance
+# the buffer's load and go with it. Buffers are taken from the leaves upward, so that a parent follows its moved
+# children, and one stays where the centroid falls inside a macro.
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc inside_box {x y box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}
+}
+
+# The straight line between two points crosses a box if a point along it, every 2 um, lies inside.
+proc crosses_box {x0 y0 x1 y1 box} {
+    set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 2000))}]
+    for {set i 1} {$i < $steps} {incr i} {
+        set f [expr {double($i) / $steps}]
+        if {[inside_box [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}] $box]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc crosses_macros {x0 y0 x1 y1 boxes} {
+    foreach box $boxes {
+        if {[crosses_box $x0 $y0 $x1 $y1 $box]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc inside_macros {x y boxes} {
+    foreach box $boxes {
+        if {[inside_box $x $y $box]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc place_centred {inst x y} {
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+}
+
+proc move_macro_crossings {} {
+    set boxes [macro_boxes]
+    set moved 0
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        set moves 0
+        # Leaves first: a tree buffer's level is the number in its name after clkbuf_, and leaves come before all.
+        set buffers {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {[string match clkbuf_leaf_* $name]} {
+                lappend buffers [list 99 $inst]
+            } elseif {[regexp {^clkbuf_(\d+)_} $name -> level]} {
+                lappend buffers [list $level $inst]
+            }
+        }
+        foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+            set inst [lindex $entry 1]
+            set net [[$inst findITerm X] getNet]
+            if {$net eq "NULL"} continue
+            lassign [instance_centre $inst] bx by
+            set far {}
+            set near 0
+            set dummies {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match clkload* [$load getName]]} {
+                    lappend dummies $load
+                    continue
+                }
+                lassign [instance_centre $load] x y
+                if {[crosses_macros $bx $by $x $y $boxes]} {
+                    lappend far [list $x $y]
+                } else {
+                    incr near
+                }
+            }
+            if {[llength $far] <= $near} continue
+            set cx [expr {[::tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / [llength $far]}]
+            set cy [expr {[::tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
+            if {[inside_macros $cx $cy $boxes]} continue
+            place_centred $inst $cx $cy
+            foreach dummy $dummies {
+                place_centred $dummy $cx $cy
+            }
+            incr moves
+            puts [format "clock balance: %s moved from (%.1f, %.1f) to %d of its %d loads at (%.1f, %.1f) um" \
+                [$inst getName] [expr {$bx / 1000.0}] [expr {$by / 1000.0}] [llength $far] [expr {[llength $far] + $near}] \
+                [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+        }
+        incr moved $moves
+        if {!$moves} break
+    }
+    puts "clock balance: $moved tree buffers moved across macros"
+}
+
 proc balance_clock_tree {port} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     report_clock_groups $port built
+    move_macro_crossings
+    estimate_parasitics -placement
     equalize_leaf_depth
     estimate_parasitics -placement
     balance_free_tree $port
