@@ -78,3 +78,48 @@ of setup and -0.032 ns of hold at sign-off's corner capacitance before the ECO (
   long net from a `sg13g2_buf_2` that the flow had sized on nominal wires. `repair_design` found it but left it, so
   the stage now sizes up the driver of any memory input over 0.5 ns (`place6633` to `sg13g2_buf_4`, 0.344 ns).
   `repair_design` inside the incremental global route stopped on RSZ-0074, so it runs ahead of it.
+
+Macro crossings
+---------------
+
+Run `balanced-tree` met the clock's skew and insertion targets, but not the specification's 0.25 ns within a unit:
+sign-off's slow extraction read 0.264 ns in `u_accum`, 2.234 to 2.498 ns (`scripts/clock_tree.tcl`). Its latest
+registers, `u_accum.read_data_q[90]`, `address_q[10..19]`, `read_q` and `write_q`, hang on
+`clkbuf_leaf_227` to `231_clk_regs` in the channel between `u_acc_short` and `u_acc_long`, under
+`clkbuf_6_40_0_clk_regs`, which the tree builder had placed at its branch point north of `u_acc_long`. The memories
+block Metal1 to Metal4, so the router took that loaded net over the macro: 1,198 um of wire, 879 um of it on Metal5,
+0.217 pF, for a half-perimeter of about 625 um, and the leaf inputs saw 0.126 ns of wire delay and a slow slew
+(sign-off's slow extraction and the routed DEF of run `balanced-tree`, read here). Four of the level-6 buffers along
+the same edge (`clkbuf_6_40` to `6_42`, `6_46`) sat 200 to 380 um from their loads' centroid.
+
+The cause is the tree builder's placement of branch buffers, not the clock plan, so it is mended in
+`flow/clock_balance.tcl` (`move_macro_crossings`), right after the tree is built and before the leaf and delay-chain
+mends: a tree buffer most of whose loads lie across a memory from it (the straight line to them passes through the
+macro) moves to those loads' centroid, with the tree builder's dummy loads (`clkload*`), so that the crossing falls
+on its input net, which carries one pin, or on the wire to the fewer loads that stay behind. Buffers are taken from
+the leaves upward until nothing moves. A first form moved a buffer to the centroid of all its loads; it left
+`clkbuf_6_41_0_clk_regs` in place, since a dummy load beside it put the centroid inside the macro, and the branch
+then read 0.315 ns in `u_accum` at global route. The kept form moves four buffers: `clkbuf_6_40`, `6_41` and `6_42`
+into the channel, and `clkbuf_5_20` after them.
+
+Each form was judged at global route with `scripts/clock_arrivals.tcl` (nominal arrivals at slow on the global
+route's parasitics, memory clock pins left out), against the same reading of run `balanced-tree`'s global route:
+
+=========================  ================  ================
+global route, slow         balanced-tree     macro crossings
+=========================  ================  ================
+`u_accum` skew             0.216 ns          0.194 ns
+`u_accum` latest           2.566 ns          2.549 ns
+`clk` skew, all registers  0.247 ns          0.230 ns
+overflow                   0                 0
+setup / hold, func         +0.235 / +0.003   +0.213 / +0.003
+=========================  ================  ================
+
+The global route's parasitics do not show the Metal5 detour: there `clkbuf_6_40`'s registers were not the latest of
+the unit, while on the routed block they were 0.24 ns after its mean. The latest registers at global route now hang
+on `clkbuf_6_44_0_clk_regs`, which stands north of `u_acc_long` with three leaves beside it and two in the channel.
+
+A further form handed each leaf buffer that stood across a memory from its branch buffer to the nearest branch buffer
+of the same level on its own side with room under the fanout limit (`clkbuf_leaf_225`, `226` and `211`). At global
+route it read worse: `u_accum` 0.236 ns, `clk` 0.249 ns and setup +0.105 ns, since the delay chain ahead of the free
+tree then kept one buffer more and `clkbuf_6_40` took seven leaves. It was not kept.
