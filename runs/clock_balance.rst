@@ -119,6 +119,31 @@ The global route's parasitics do not show the Metal5 detour: there `clkbuf_6_40`
 the unit, while on the routed block they were 0.24 ns after its mean. The latest registers at global route now hang
 on `clkbuf_6_44_0_clk_regs`, which stands north of `u_acc_long` with three leaves beside it and two in the channel.
 
+The move was then routed in an incremental build from the same placement (`build/flow3`, commit ce6a309: detailed
+route, ECO, finish) and timed by `signoff run signoff/arcus_spp.toml --only timing` (setup +0.091 ns, hold +0.051 ns,
+8 of 8 checks passed) and `make signoff-checks` on that run's extraction. Routed, it read worse on every clock
+figure:
+
+==============================  ================  ================
+routed, sign-off's slow RC      balanced-tree     macro crossings
+==============================  ================  ================
+`u_accum` skew                  0.264 ns          0.299 ns
+`clk` skew, all registers       0.310 ns          0.360 ns
+`clk` insertion, latest         2.498 ns          2.539 ns
+`u_accum.read_data_q[90]`       2.498 ns          2.524 ns
+`u_accum.address_q[17]`         2.454 ns          2.539 ns
+==============================  ================  ================
+
+The crossing had only moved up the tree: `clknet_4_10_0_clk_regs`, which now carries it to `clkbuf_5_20` in the
+channel, routed over 910 um with 519 um on Metal5, so the moved branches came no earlier, and `clkbuf_6_44`'s two
+channel leaves, still fed across the macro, came 0.085 ns later (its net 1,154 um, 657 um on Metal5). The
+memory blocks Metal1 to Metal4 (its LEF's obstructions), and Metal5, the only signal layer left over it, runs
+horizontally (technology LEF), so a clock net that crosses the 191 um high memory from north to south has no
+preferred-direction layer over it and runs long wherever in the tree the crossing falls. The move was taken out again (commit bfa813b),
+and the skew within `u_accum` stays listed in `signoff/pending` with its three attempts. A fix would feed the channel
+between the two lag banks from its open east and west ends, or keep its registers' tree on the channel's side of the
+memories from the root down, which is a change to the floorplan or to the tree builder's clustering, not made here.
+
 A further form handed each leaf buffer that stood across a memory from its branch buffer to the nearest branch buffer
 of the same level on its own side with room under the fanout limit (`clkbuf_leaf_225`, `226` and `211`). At global
 route it read worse: `u_accum` 0.236 ns, `clk` 0.249 ns and setup +0.105 ns, since the delay chain ahead of the free
