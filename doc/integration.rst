@@ -121,7 +121,7 @@ Chip straps (feed points per net)            VDD             VSS             Run
 ===========================================  ==============  ==============  ===================================
 150 um (640), as signed off                  0.044% at most  0.044% at most  `balanced-tree`
 300 um (320)                                 0.044%          0.047%          `final-eco`
-600 um (160)                                 0.062%          0.062%          `balanced-tree` before the slew mend
+600 um (160)                                 0.062%          0.063%          `balanced-tree`, final database
 1200 um, one strap per net (80)              0.206%          0.234%          `final-eco`
 one pair at the south edge (80)              0.330%          0.296%          `final-eco`
 outermost block strap, west and east (16)    1.712%          1.770%          `final-eco`
@@ -131,7 +131,9 @@ two points at the southern corners (2)       4.805% (fails)  4.084% (fails)  `fi
 Each run is `signoff run signoff/chip_grid.toml --only power,ir` at the workload's 59.04 to 59.10 mW, with feed points
 from `scripts/power_sources.tcl` (`make chip-grid-ir CHIP_GRID_PITCH=600` writes and runs the 600 um case). The
 `final-eco` rows are on the database before the clock tree was balanced, whose 150 um run gave the signed-off
-0.040% and 0.044% exactly; the 600 um run is on the balanced tree's database before its ECO's one slew mend.
+0.040% and 0.044% exactly; the 600 um run (`make chip-grid-ir` at commit 502e0d4, folder `build/chip-grid-600`)
+is on the final database of run `balanced-tree`: 0.062% (0.744 mV) on VDD and 0.063% (0.75 mV) on VSS over 160 feed
+points a net, at 59.10 mW.
 
 We therefore ask the chip for TopMetal2 straps of each net at 600 um or less, crossing every block strap, which keeps
 the block under 0.07% and leaves nearly all of the budget to the chip, since the two levels' drops add. The block's

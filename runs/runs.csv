@@ -8,3 +8,4 @@ third-route,2026-12-23,1d09c20,0f37cf56dd,route,,1632958,56,-0.095,-0.202,0.005,
 cut-row-route,2026-12-23,78c5e9b,0f37cf56dd,route,62707,1631164,56,-0.382,-2.811,-0.003,0,0,"full sign-off run: every check passed but slack; DRC 862 rules and LVS clean after the rows were cut at the macros; memory clocks led on their read registers"
 final-eco,2026-12-23,9ee8cb8,0f37cf56dd,route,62709,1631229,56,0.100,0.000,0.052,0,0,"SIGNOFF PASS, 29 checks; ECO on the routed database: 4 memory hold cells shrunk, 9 cells upsized, 2 hold cells added, 53 nets routed again"
 balanced-tree,2026-12-23,2825c10,0f37cf56dd,route,62661,,56,0.075,0.000,0.052,0,0,"SIGNOFF PASS, 29 checks, fresh clone; clock tree balanced (clk skew 0.528 to 0.310 ns), ECO with small memory hold cells and a slew mend; own clock-tree check misses u_accum unit skew 0.264 ns (pending)"
+release-1.0,2026-12-23,bfa813b,0f37cf56dd,route,62661,,56,0.075,0.000,0.052,0,0,"release 1.0: --release SIGNOFF PASS, 31 checks, lock and rebuilt views passed; fresh clone, flow stages at ce6a309 (synthesis to placement) and bfa813b (tree onward), same inputs; DEF and netlist equal to balanced-tree's; own u_accum unit skew 0.264 ns stays pending"
