@@ -78,7 +78,10 @@ later stage (tree, global route, detailed route, ECO, finish, GDS) and the views
   passed**, not applicable frozen, levels and faults; lock passed against the locked limits; the committed views
   equal the rebuilt ones; the record matched `runs/signoff.csv`. Excerpt in `runs/release_1_0_excerpt.txt`.
 * `make signoff` (`SIGNOFF_JOBS=8`): routed checks PASS, views and `check_views` PASS, then `signoff run` in full with
-  `--record` and `make signoff-checks`. The two ran side by side; see Open items for the state of `make signoff`.
+  `--record` and `make signoff-checks`. The two ran side by side. The recording run read SIGNOFF PASS, 30 checks (record not applicable
+  while recording; DRC 3,214 s, whole run 66 minutes), and the figures it wrote to `runs/signoff.csv` and
+  `runs/stage_slack.rst` equal the committed ones. `make signoff-checks` passed unit paths (spread 1.163 ns), SRAM
+  skew and the slack table, and failed the clock tree only on `u_accum` (0.264 ns), so `make signoff` exited 2.
 
 Figures of the release: setup +0.075 ns (func slow), hold +0.052 ns (fast), TNS 0; DRC 0 over 862 rules, LVS clean,
 0 router and antenna violations; IR 0.044% (0.532 mV); 59.10 mW; die 2,977,539 um2; latency 27 cycles; 62,661 placed
