@@ -15,7 +15,7 @@ $(FLOW)/grt.hash: $(FLOW)/cts.odb FORCE
 $(FLOW)/route.hash: $(FLOW)/grt.odb FORCE
 	$(call hash,$< $(SETTINGS) flow/route_detail.tcl,$(OPENROAD) -version)
 $(FLOW)/eco.hash: $(FLOW)/route.odb FORCE
-	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/eco_extract.tcl flow/eco.tcl flow/memory_hold.tcl,$(OPENROAD) -version)
+	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/eco_extract.tcl flow/eco.tcl flow/memory_hold.tcl flow/memory_clock.tcl flow/clock_unit_balance.tcl,$(OPENROAD) -version)
 $(FLOW)/final.hash: $(FLOW)/eco.odb FORCE
 	$(call hash,$< $(SETTINGS) flow/finish.tcl,$(OPENROAD) -version)
 

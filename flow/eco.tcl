@@ -1,6 +1,8 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/memory_hold.tcl
+source flow/memory_clock.tcl
+source flow/clock_unit_balance.tcl
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 # Setup is repaired with 0.1 ns in hand, and hold, at the memory pins too, with 0.05 ns.
@@ -26,6 +28,12 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# UNIT CLOCK BALANCE
+# Within each unit the registers' clock arrivals are held to the specification's 0.25 ns at slow, here with 0.02 ns in
+# hand for the difference between this extraction and sign-off's, before timing is repaired on the new arrivals.
+unit_clock_balance clk {u_aligner u_whiten u_lag u_accum u_moment u_config_sync u_prev_buffer} 0.25 0.02
+puts [format "eco: after the unit clock balance, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 
 # MEMORY HOLD CELLS
 # The hold cells at the memory inputs were sized on estimated wires, one 0.66 ns cell a round, and they delay the
