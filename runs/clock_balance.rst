@@ -148,3 +148,58 @@ A further form handed each leaf buffer that stood across a memory from its branc
 of the same level on its own side with room under the fanout limit (`clkbuf_leaf_225`, `226` and `211`). At global
 route it read worse: `u_accum` 0.236 ns, `clk` 0.249 ns and setup +0.105 ns, since the delay chain ahead of the free
 tree then kept one buffer more and `clkbuf_6_40` took seven leaves. It was not kept.
+
+Unit balance on the routed wires
+--------------------------------
+
+The three mends above changed the tree at the clock tree stage and were judged on estimated or global-route wires,
+which do not show the Metal5 detour over `u_acc_long`. The fourth works where the detour is known: the ECO stage
+(`flow/clock_unit_balance.tcl`, called from `flow/eco.tcl` before its timing repairs) reads every register's clock
+arrival on the routed database's own extraction at the slow corner, without derate, as the specification states the
+target. A unit whose registers spread over 0.23 ns (the 0.25 ns target less 0.02 ns for the difference between that
+extraction and sign-off's) gets the leaf buffers of its earliest registers changed, and then those of its latest,
+round by round. Each such leaf takes the cell, among `sg13g2_buf_16`, `_8`, `_4`, `_2`, `_1` and
+`sg13g2_dlygate4sd1_1`, that moves the unit's registers on it past the floor (or under the ceiling) by the least, or
+else as far as it can. A cell may stand only if every register under the leaf's branch net stays inside the clock's
+span at the start, every register of another unit stays within 0.23 ns of its unit's earliest and latest, the
+unit's own registers stay inside its present span (those still under the floor may come earlier, since they are
+lifted in their turn), and no load's slew passes the worst register clock slew of the clock before the change
+(0.116 ns). A unit whose spread does not come down by 5 ps gets its cells back. The rule was found in three trials
+on run `balanced-tree`'s routed database, each read in a session of its own:
+
+* Downsizing alone, one step a round, left the unit at 0.269 ns: a smaller leaf loads its branch net less, so its
+  siblings, the unit's earliest among them, came earlier, and with one load a `sg13g2_buf_2` was earlier than a
+  `sg13g2_buf_4`.
+* Judging each cell on the leaf's own loads alone let `clkbuf_leaf_229` take a `sg13g2_buf_16`, whose input loaded
+  the crossing net and made its three sibling leaves later: the unit's latest rose to 2.503 ns. The trial now reads
+  every register under the branch net.
+* Holding every other unit inside its present span blocked the leaves that share a branch with `u_lag`'s earliest
+  registers; other units are now held to the spread limit instead.
+
+On the routed database (run `unit-balance`, the ECO at 43a1cd1 on the same detailed route as `balanced-tree`), the
+stage changed 31 leaves (33 changes): 26 `sg13g2_buf_8` to `_4`, three to `_2` (two of them back to `_4` in the next
+round), one to `_16` and one single-register leaf to `sg13g2_dlygate4sd1_1`. The four leaves of the latest
+registers in the channel (`clkbuf_leaf_227` to `230`, under `clkbuf_6_40`) kept their cells: no cell made them
+earlier without making their siblings later. On the ECO's extraction `u_accum` went from 2.234 - 2.499 ns (0.264 ns)
+to 2.262 - 2.499 ns (0.237 ns), and the ECO's timing repairs then ended as before, at +0.107 ns setup and +0.051 ns
+hold, with 102 nets routed again.
+
+Sign-off's own extraction of the result (`signoff run signoff/arcus_spp.toml --only timing`, 8 of 8 checks passed,
+setup +0.074 ns, hold +0.051 ns) and `make signoff-checks` on it read:
+
+==============================  ================  ================
+routed, sign-off's slow RC      balanced-tree     unit-balance
+==============================  ================  ================
+`u_accum` skew                  0.264 ns          0.235 ns
+`u_accum` earliest              2.234 ns          2.263 ns
+`u_lag` skew                    0.149 ns          0.143 ns
+`clk` skew, all registers       0.310 ns          0.309 ns
+`clk` insertion, latest         2.498 ns          2.498 ns
+SRAM clock skew, worst          0.219 ns          0.218 ns
+unit depth spread               1.163 ns          1.164 ns
+setup / hold, func              +0.075 / +0.052   +0.074 / +0.051
+==============================  ================  ================
+
+Every unit is now within the 0.25 ns target (`u_accum` 0.235 ns, the others 0.064 to 0.143 ns), and
+`make signoff-checks` passes whole. The late end is still the channel between the two lag banks, fed across
+`u_acc_long`; the target is met by lifting the early end, not by mending that crossing.
