@@ -73,7 +73,7 @@ final database, on its extraction at each corner.
 =======  ======  =================================  ========  =============================================
 Clock    Corner  Insertion delay, min / mean / max  Skew      Source
 =======  ======  =================================  ========  =============================================
-`clk`    slow    2.188 / 2.255 / 2.498 ns           0.310 ns  `make signoff-checks` on sign-off's extraction
+`clk`    slow    2.188 / 2.256 / 2.498 ns           0.309 ns  `make signoff-checks` on sign-off's extraction
 `clk`    typ     mean 1.41 ns                       -         sign-off's `clock_arrival` figure
 `clk`    fast    0.924 / 0.953 / 1.083 ns           0.158 ns  `make signoff-checks` on sign-off's extraction
 `hclk`   slow    1.270 / 1.350 / 1.381 ns           0.111 ns  `make signoff-checks` on sign-off's extraction
@@ -119,21 +119,21 @@ because the block's TopMetal1 straps are wide and close:
 ===========================================  ==============  ==============  ===================================
 Chip straps (feed points per net)            VDD             VSS             Run
 ===========================================  ==============  ==============  ===================================
-150 um (640), as signed off                  0.044% at most  0.044% at most  `balanced-tree`
+150 um (640), as signed off                  0.041%          0.044%          `unit-balance`
 300 um (320)                                 0.044%          0.047%          `final-eco`
-600 um (160)                                 0.062%          0.063%          `balanced-tree`, final database
+600 um (160)                                 0.062%          0.063%          `unit-balance`, final database
 1200 um, one strap per net (80)              0.206%          0.234%          `final-eco`
 one pair at the south edge (80)              0.330%          0.296%          `final-eco`
 outermost block strap, west and east (16)    1.712%          1.770%          `final-eco`
 two points at the southern corners (2)       4.805% (fails)  4.084% (fails)  `final-eco`
 ===========================================  ==============  ==============  ===================================
 
-Each run is `signoff run signoff/chip_grid.toml --only power,ir` at the workload's 59.04 to 59.10 mW, with feed points
+Each run is `signoff run signoff/chip_grid.toml --only power,ir` at the workload's 58.95 to 59.10 mW, with feed points
 from `scripts/power_sources.tcl` (`make chip-grid-ir CHIP_GRID_PITCH=600` writes and runs the 600 um case). The
 `final-eco` rows are on the database before the clock tree was balanced, whose 150 um run gave the signed-off
-0.040% and 0.044% exactly; the 600 um run (`make chip-grid-ir` at commit 502e0d4, folder `build/chip-grid-600`)
-is on the final database of run `balanced-tree`: 0.062% (0.744 mV) on VDD and 0.063% (0.75 mV) on VSS over 160 feed
-points a net, at 59.10 mW.
+0.040% and 0.044% exactly; the 600 um run (`make chip-grid-ir` at commit 1a15b7c, folder `build/chip-grid-600`)
+is on the final database of run `unit-balance`: 0.062% (0.744 mV) on VDD and 0.0625% (0.75 mV) on VSS over 160 feed
+points a net, at 58.95 mW, the same as on run `balanced-tree`'s database.
 
 We therefore ask the chip for TopMetal2 straps of each net at 600 um or less, crossing every block strap, which keeps
 the block under 0.07% and leaves nearly all of the budget to the chip, since the two levels' drops add. The block's

@@ -13,58 +13,60 @@ stacked on the south edge over the east-centre.
 
 ![Placed cells by unit](runs/layout_units.png)
 
-The final database of run `balanced-tree`, cells coloured by the unit whose registers they feed (generator
+The final database of run `unit-balance`, cells coloured by the unit whose registers they feed (generator
 `scripts/layout_units.py`, `make layout-image`): samples enter on the west, pass the aligner, the whitening and lag
 product units, and leave the moment unit and CORDIC on the east; the accumulator wraps the lag banks. About 300 of the
 moment unit's own registers (velocity scaling and unfolding) are placed west of the centre.
 
 ## Status
 
-**Release 1.0 is commit bfa813b** (run `release-1.0`, section Release 1.0 below): `signoff run
-signoff/arcus_spp.toml --release` read **SIGNOFF PASS, 31 checks passed** (lock, rebuilt views and record among them;
-not applicable: frozen, levels, faults), on a database built in a fresh clone from an empty build folder. Its DEF and
-final netlist are byte-equal to those of run `balanced-tree`, so every figure below holds for both; the rows name the
-run whose report they were read from. No sign-off check is on the pending list. One row of the project's own clock-tree
-script is: the skew within `u_accum`, 0.264 ns against the specification's 0.25 ns, after three attempts (below).
+**Run `unit-balance`** (built from an empty build folder with the stage inputs of commit 43a1cd1; views and
+`make signoff` at 1a15b7c): `make signoff` read **SIGNOFF PASS, 30 checks passed** (not applicable: frozen, levels, faults, and record
+while recording), and every own script passed, `make signoff-checks` included. **Nothing is open**: `signoff/pending`
+is empty, and the clock skew within `u_accum` that release 1.0 left open now reads 0.235 ns against the
+specification's 0.25 ns on sign-off's own extraction. Release 1.0 (commit bfa813b, below) stays as it was handed, with
+that item open. The next release is built from a fresh clone of the commit that records this run.
 
 **RTL freeze** is declared at commit a3c9105 (`rtl/` tree 0f37cf56dd), with a die of 2431.20 x 1224.72 um
 (2,977,539 um2) and a core of 2411.04 x 1202.04 um (2,898,166 um2); see the run record "RTL freeze". After freeze an
 RTL change needs a reason from a report, a review or a failing test. The design has one level, so flat timing across
 a hierarchy does not apply.
 
-What changed since run `balanced-tree`: a second mend of the clock tree, which moved the branch buffers that drive
-leaves across a memory to those leaves, was routed and read worse (`u_accum` 0.299 ns, `clk` skew 0.360 ns,
-insertion 2.539 ns on sign-off's extraction) and was taken out again; a third form was judged at global route only
-and not kept (record "Clock tree balance", section Macro crossings). The tree stage's hash now names
-`flow/clock_balance.tcl`, `make release` was added, and `scripts/clock_arrivals.tcl` reads clock arrivals by unit
-on global-route parasitics.
+What changed since release 1.0: the ECO stage balances each unit's clock on the routed wires
+(`flow/clock_unit_balance.tcl`, record "Clock tree balance", section Unit balance on the routed wires). On the routed
+database's own extraction it changed 31 leaf buffers of `u_accum`'s earliest registers (26 `sg13g2_buf_8` to `_4`,
+one leaf to `sg13g2_dlygate4sd1_1`, the rest to `_2`, `_4` or `_16`), which lifted the unit's earliest register from
+2.234 to 2.263 ns at slow while its latest stayed at 2.498 ns. Every other stage is as in release 1.0, and the
+placed cell count, die, latency and routing figures are unchanged; setup and hold moved by under 0.2 ps, and power
+fell by 0.15 mW (clock power 10.07 mW, from 10.2).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| compute clock, routed (slow, 5% OCV, 3% uncertainty) | 8.51 ns | sign-off WNS +0.075 ns, TNS 0 (func, slow); func typical +3.287, fast +4.466; shift slow +3.360, typical +5.246, fast +6.280 ns | `release-1.0`, bfa813b |
-| hold, routed | 0 ns | sign-off WNS +0.052 ns (func and shift, fast), +0.133 ns typical, +0.228 ns slow; TNS 0 everywhere | `release-1.0`, bfa813b |
-| routing | no overflow, no markers | 0 overflow (17.73% of resources), 0 router violations, 0 antenna violations after the ECO | `release-1.0`, bfa813b |
-| DRC, LVS | clean | DRC 0 markers over 862 KLayout rules; LVS clean | `release-1.0`, bfa813b |
-| `clk` tree (specification, Timing targets) | skew 0.35 ns, 0.25 ns in a unit, insertion 2.5 ns, at slow | skew 0.310 ns (sign-off's own figure 0.310 in `release-1.0`, from 0.528), insertion 2.188 / 2.255 / 2.498 ns min / mean / max; within units 0.064 to 0.149 ns except `u_accum` 0.264 ns (miss, pending after three attempts) | `balanced-tree`, 502e0d4 (same database) |
-| `hclk` tree | skew 0.35 ns, insertion 2.5 ns, at slow | skew 0.111 ns, insertion up to 1.381 ns | `balanced-tree`, 502e0d4 (same database) |
-| SRAM clock skew (R8) | within 0.3 ns | 0.219 ns at slow (u_acc_short), under 0.1 ns at fast, on sign-off's extraction | `balanced-tree`, 502e0d4 (same database) |
-| unit depth spread, routed (R4) | within 1.5 ns | 1.163 ns on sign-off's slow extraction (whitening +1.238, lag +0.977, accumulate +0.075, CORDIC +0.682 ns worst setup; `u_accum.keep_old_q[3]_reg` to `acc_short_im[26]_reg`) | `balanced-tree`, 502e0d4 (same database) |
-| register sinks (R5) | at most 24 | 22 on the routed netlist (u_lag.y_i_q[53]) | `release-1.0`, bfa813b |
-| static IR drop | 3% per rail | 0.044% (0.532 mV) on the worse rail, fed at 640 assumed TopMetal2 crossings per rail (150 um per net); 0.062% VDD and 0.063% VSS at 600 um per net on the same database (`make chip-grid-ir` at 502e0d4, see the integration notes) | `release-1.0`, bfa813b |
-| power | (reported) | 59.10 mW at typical on the `workload` run (macros 17.0, clock 10.2, leakage 0.014 mW) | `release-1.0`, bfa813b |
-| gate-level bench, equivalence | pass | gatesim 22 of 22 with latency 27 on the final netlist, equiv and rtl passed | `release-1.0`, bfa813b |
-| throughput | 1 sample a cycle | 1.0 sample a cycle | `release-1.0`, bfa813b |
-| fixed latency | at most 35 cycles at the built K = 3 (37 at K = 4), equal for every gate | 27 cycles in every run, RTL and final netlist | `release-1.0`, bfa813b |
-| die area (goal) | at most 2,977,540 um2 | 2,977,539 um2 (2431.20 x 1224.72 um) | `release-1.0`, bfa813b |
-| cells | about 32,000 | 54,879 logic cells, 62,661 placed before fill, 112,184 from synthesis with ABC's buffers | `release-1.0`, bfa813b |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught; both survivors are caught by `make gating-rules-selftest` | `release-1.0`, bfa813b |
-| coverage (lines, branches) | 90% | 905 of 905 lines, 264 of 265 branches | `release-1.0`, bfa813b |
-| hand-off views | LEF and models equal to every rebuild | rebuilt passed under `--release` (the committed LEF and three models equal the clone's, byte for byte); check_views pins and slow-corner timing passed (within 25 ps) | `release-1.0`, bfa813b |
+| compute clock, routed (slow, 5% OCV, 3% uncertainty) | 8.51 ns | sign-off WNS +0.074 ns, TNS 0 (func, slow; `u_accum.keep_old_q[3]_reg` to `acc_short_im[26]_reg`); func typical +3.287, fast +4.466; shift slow +3.360, typical +5.246, fast +6.280 ns | `unit-balance`, 1a15b7c |
+| hold, routed | 0 ns | sign-off WNS +0.051 ns (func and shift, fast), +0.122 ns typical, +0.207 ns slow; TNS 0 everywhere | `unit-balance`, 1a15b7c |
+| routing | no overflow, no markers | 0 overflow, 0 router violations, 0 antenna violations after the ECO (102 nets routed again) | `unit-balance`, 1a15b7c |
+| DRC, LVS | clean | DRC 0 markers over 862 KLayout rules (1,609 s); LVS clean (174,571 instances, 63,046 nets, 237 ports) | `unit-balance`, 1a15b7c |
+| `clk` tree (specification, Timing targets) | skew 0.35 ns, 0.25 ns in a unit, insertion 2.5 ns, at slow | skew 0.309 ns (sign-off's own figure 0.309), insertion 2.188 / 2.256 / 2.498 ns min / mean / max; within units 0.064 to 0.143 ns, `u_accum` 0.235 ns (2.263 to 2.498 ns) | `unit-balance`, 1a15b7c |
+| `hclk` tree | skew 0.35 ns, insertion 2.5 ns, at slow | skew 0.111 ns, insertion up to 1.381 ns | `unit-balance`, 1a15b7c |
+| SRAM clock skew (R8) | within 0.3 ns | 0.218 ns at slow (u_acc_short), under 0.1 ns at fast, on sign-off's extraction | `unit-balance`, 1a15b7c |
+| unit depth spread, routed (R4) | within 1.5 ns | 1.164 ns on sign-off's slow extraction (whitening +1.238, lag +0.977, accumulate +0.074, CORDIC +0.682 ns worst setup; `u_accum.keep_old_q[3]_reg` to `acc_short_im[26]_reg`) | `unit-balance`, 1a15b7c |
+| register sinks (R5) | at most 24 | 22 on the routed netlist (u_lag.y_i_q[53]) | `unit-balance`, 1a15b7c |
+| static IR drop | 3% per rail | 0.044% (0.531 mV) on the worse rail, fed at 640 assumed TopMetal2 crossings per rail (150 um per net); 0.062% VDD and 0.063% VSS at 600 um per net on the same database (`make chip-grid-ir`, see the integration notes) | `unit-balance`, 1a15b7c |
+| power | (reported) | 58.95 mW at typical on the `workload` run (macros 17.0, clock 10.07, leakage 0.014 mW) | `unit-balance`, 1a15b7c |
+| gate-level bench, equivalence | pass | gatesim 22 of 22 with latency 27 on the synthesised and final netlists, equiv and rtl passed | `unit-balance`, 1a15b7c |
+| throughput | 1 sample a cycle | 1.0 sample a cycle | `unit-balance`, 1a15b7c |
+| fixed latency | at most 35 cycles at the built K = 3 (37 at K = 4), equal for every gate | 27 cycles in every run, RTL and final netlist | `unit-balance`, 1a15b7c |
+| die area (goal) | at most 2,977,540 um2 | 2,977,539 um2 (2431.20 x 1224.72 um) | `unit-balance`, 1a15b7c |
+| cells | about 32,000 | 54,879 logic cells, 62,661 placed before fill, 112,184 from synthesis with ABC's buffers | `unit-balance`, 1a15b7c |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught; both survivors are caught by `make gating-rules-selftest` | `unit-balance`, 1a15b7c |
+| coverage (lines, branches) | 90% | 905 of 905 lines, 264 of 265 branches | `unit-balance`, 1a15b7c |
+| hand-off views | LEF and models equal to every rebuild | rebuilt passed (the committed LEF and three models, renewed at 1a15b7c, equal the rebuilt ones); check_views pins and slow-corner timing passed (within 25 ps) | `unit-balance`, 1a15b7c |
 | CI (`bash .ci/run`) | about 20 minutes | 2,024 s with an empty HOME, 8 passed, 0 failed (the cores shared with the release build); 1,173 s alone at 2cb781d | fresh clone, bfa813b |
 
-Stage run times of `release-1.0` on 8 threads, beside a second build: tree and repairs 637 s, global route 1,227 s,
-detailed route 2,522 s, ECO 820 s, finish and GDS 39 s; with the views, 97 minutes from the tree on; the release-bar run took 23 minutes on 7 jobs, DRC included. The per-stage slack table
-is `runs/stage_slack.rst` (generator `scripts/stage_slack.tcl`, from run `balanced-tree`'s sign-off folder).
+Stage run times of `unit-balance` on 8 threads, on a 15-core machine: synthesis 47 s, floorplan, grid and placement
+196 s, tree and repairs 140 s, global route 270 s, detailed route 852 s, ECO 278 s, finish and GDS 15 s, views about
+3 minutes; `signoff run` in full took about 30 minutes on 10 jobs (DRC 1,609 s). The per-stage slack table is
+`runs/stage_slack.rst` (generator `scripts/stage_slack.tcl`, from run `unit-balance`'s sign-off folder).
 
 ## Release 1.0
 
@@ -122,7 +124,7 @@ and the `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model self-test, vectors, sign-off function checks with mutants and coverage, the clock-gating rules and their self-test, flow through global placement with its checks, early sign-off, check self-tests |
-| `make signoff` | every stage from synthesis to GDS, the project's own scripts on the result (`make routed-checks`), the views (`make views`), then `signoff run` in full with `--record`, then the timing scripts on sign-off's extraction (`make signoff-checks`); outside CI, about three hours |
+| `make signoff` | every stage from synthesis to GDS, the project's own scripts on the result (`make routed-checks`), the views (`make views`), then `signoff run` in full with `--record`, then the timing scripts on sign-off's extraction (`make signoff-checks`); outside CI, about 70 minutes on 15 cores (run `unit-balance`) |
 | `make release` | `make signoff`, then `signoff run signoff/arcus_spp.toml --release` into `build/signoff-release`; fails if either fails |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages to GDS, each redone when the content of its inputs changes |
 | `make routed-checks` | SRAM clock skew after the tree and routed, register sinks, per-unit paths, floorplan and scan targets, scan shift and the four-state run, on the final database |
@@ -141,12 +143,15 @@ twice the requirements' estimate of about 32,000. We sized `OVERSAMPLE` against 
 
 ## Open items and known weaknesses
 
-- The clock skew within `u_accum` is 0.264 ns against the specification's 0.25 ns (pending row `clock_tree_unit_skew`),
-  after three attempts: the tree balance (from 0.379 ns), moving the crossing branch buffers (routed 0.299 ns) and
-  handing the channel leaves to channel buffers (0.236 ns at global route). Its cause is the clock nets that cross
-  `u_acc_long` to the channel between the two lag banks; the fix left is in the floorplan or the tree's clustering.
-- Release 1.0's build ran its first four stages at ce6a309 and the rest at bfa813b (same inputs), not all at one
-  commit; its release-bar run ran beside, not after, the recording run.
+- `u_accum` meets its 0.25 ns with 0.015 ns to spare by lifting its early registers, not by mending its late ones:
+  the registers in the channel between the two lag banks are still fed by clock nets that cross `u_acc_long` over
+  Metal5, 0.17 ns after the unit's mean. The unit balance runs on the flow's extraction at sign-off's capacitance,
+  which read the same arrivals as sign-off to 1 ps on the routed database, and keeps 0.02 ns in hand for the nets that
+  the ECO routes again. A floorplan that feeds that channel from its open ends would remove the cause.
+- The unit balance put one `sg13g2_dlygate4sd1_1` into the clock tree (`clock_leaf_1410642`, one register), since no
+  buffer delayed that single-load leaf: with one load a smaller buffer was earlier, not later.
+- Release 1.0 (bfa813b) was handed with the `u_accum` skew open; its build ran its first four stages at ce6a309 and
+  the rest at bfa813b (same inputs), and its release-bar run ran beside, not after, the recording run.
 - Two mutants survive the sign-off bench (numbers 8 and 106 of its draw): an inverted clock on the idle shadow bank's
   clock gate, which loads the same stable snapshot at the falling edge inside the copy cycle, and the CORDIC's valid
   input stuck at 1, which keeps the moment unit's clock running while idle. Both break rules that the specification
