@@ -25,7 +25,6 @@ foreach lib $libs($corner) {
 }
 read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
 # PARASITICS
 # A SPEF of another database shows as warnings when it is read, or as driven nets left without parasitics.
@@ -60,4 +59,10 @@ if {[llength $view_failures]} {
     puts "signoff_view: $spef does not fit $::env(VIEW_DB) ([llength $view_failures] faults)"
     exit 1
 }
+
+# CONSTRAINTS
+# The SDC comes after the parasitics: the sign-off helpers that it sources pick the register nearest the mean clock
+# arrival as the ports' reference when the SDC is read, and on unannotated wires they picked one 0.1 ns late at slow,
+# which moved every port row of the stage table by 0.1 ns against sign-off's own port slack.
+read_sdc constraints/func.sdc
 puts "signoff_view: $::env(VIEW_DB) at $corner with $spef"

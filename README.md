@@ -38,7 +38,11 @@ database's own extraction it changed 31 leaf buffers of `u_accum`'s earliest reg
 one leaf to `sg13g2_dlygate4sd1_1`, the rest to `_2`, `_4` or `_16`), which lifted the unit's earliest register from
 2.234 to 2.263 ns at slow while its latest stayed at 2.498 ns. Every other stage is as in release 1.0, and the
 placed cell count, die, latency and routing figures are unchanged; setup and hold moved by under 0.2 ps, and power
-fell by 0.15 mW (clock power 10.07 mW, from 10.2).
+fell by 0.15 mW (clock power 10.07 mW, from 10.2). The own scripts on sign-off's extraction now read the SDC after
+the parasitics: the sign-off helpers pick the ports' reference register when the SDC is read, and on unannotated wires
+they had picked one 0.1 ns late at slow, so the stage table's port rows read 0.1 ns off sign-off's own port slack
+(`smp_*` +3.776 against +3.877 ns, `mom_*` +3.882 against +3.781 ns); they now agree. Release 1.0's table was read
+the same way, and its port rows were not compared with sign-off's then.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
