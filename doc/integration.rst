@@ -4,7 +4,7 @@ Arcus-SPP integration notes
 Arcus-SPP is delivered as one hard macro, `arcus_spp`, for the two polarization channels of the receiver chip. These
 notes give what the chip needs to place it, feed it, clock it and time it. The ports and their behaviour are tabulated
 in the interface notes (Arcus-SPP interface). Figures come from the release run named in the README (section Release
-1.0) unless a line names another run.
+1.1, run `release-1.1`, whose database is byte-equal to run `unit-balance`'s) unless a line names another run.
 
 Views
 -----

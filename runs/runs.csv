@@ -10,3 +10,4 @@ final-eco,2026-12-23,9ee8cb8,0f37cf56dd,route,62709,1631229,56,0.100,0.000,0.052
 balanced-tree,2026-12-23,2825c10,0f37cf56dd,route,62661,,56,0.075,0.000,0.052,0,0,"SIGNOFF PASS, 29 checks, fresh clone; clock tree balanced (clk skew 0.528 to 0.310 ns), ECO with small memory hold cells and a slew mend; own clock-tree check misses u_accum unit skew 0.264 ns (pending)"
 release-1.0,2026-12-23,bfa813b,0f37cf56dd,route,62661,,56,0.075,0.000,0.052,0,0,"release 1.0: --release SIGNOFF PASS, 31 checks, lock and rebuilt views passed; fresh clone, flow stages at ce6a309 (synthesis to placement) and bfa813b (tree onward), same inputs; DEF and netlist equal to balanced-tree's; own u_accum unit skew 0.264 ns stays pending"
 unit-balance,2026-12-24,1a15b7c,0f37cf56dd,route,62661,,56,0.074,0.000,0.051,0,0,"SIGNOFF PASS, 30 checks, built from an empty build folder with the stage inputs of 43a1cd1, views and record at 1a15b7c; ECO balances each unit's clock on the routed wires: 31 leaves of u_accum changed, u_accum skew 0.264 to 0.235 ns; make signoff-checks passed whole; nothing pending"
+release-1.1,2026-12-24,ea870d4,0f37cf56dd,route,62661,,56,0.074,0.000,0.051,0,0,"release 1.1: make release in a fresh clone from an empty build folder, all at ea870d4: make signoff SIGNOFF PASS 30 checks (record unchanged), signoff-checks passed, then --release SIGNOFF PASS 31 checks (lock, rebuilt, record); DEF and netlist equal to unit-balance's; nothing pending"

@@ -20,12 +20,14 @@ moment unit's own registers (velocity scaling and unfolding) are placed west of 
 
 ## Status
 
-**Run `unit-balance`** (built from an empty build folder with the stage inputs of commit 43a1cd1; views and
-`make signoff` at 1a15b7c): `make signoff` read **SIGNOFF PASS, 30 checks passed** (not applicable: frozen, levels, faults, and record
-while recording), and every own script passed, `make signoff-checks` included. **Nothing is open**: `signoff/pending`
-is empty, and the clock skew within `u_accum` that release 1.0 left open now reads 0.235 ns against the
-specification's 0.25 ns on sign-off's own extraction. Release 1.0 (commit bfa813b, below) stays as it was handed, with
-that item open. The next release is built from a fresh clone of the commit that records this run.
+**Release 1.1 is commit ea870d4** (run `release-1.1`, section Release 1.1 below): in a fresh clone with an empty
+build folder, `make release` ran every stage, the own scripts, the views and `signoff run` in full with `--record`
+(**SIGNOFF PASS, 30 checks**), then `make signoff-checks` (passed whole), then `signoff run
+signoff/arcus_spp.toml --release` (**SIGNOFF PASS, 31 checks**, lock, rebuilt views and record among them). **Nothing
+is open**: `signoff/pending` is empty, and every own script passes, the clock skew within `u_accum` included (0.235 ns
+against the specification's 0.25 ns on sign-off's own extraction). The figures below come from run `unit-balance`,
+whose final DEF and netlist are byte-equal to the release's. Release 1.0 (commit bfa813b, below) stays as it was
+handed, with that skew open.
 
 **RTL freeze** is declared at commit a3c9105 (`rtl/` tree 0f37cf56dd), with a die of 2431.20 x 1224.72 um
 (2,977,539 um2) and a core of 2411.04 x 1202.04 um (2,898,166 um2); see the run record "RTL freeze". After freeze an
@@ -65,12 +67,46 @@ the same way, and its port rows were not compared with sign-off's then.
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught; both survivors are caught by `make gating-rules-selftest` | `unit-balance`, 1a15b7c |
 | coverage (lines, branches) | 90% | 905 of 905 lines, 264 of 265 branches | `unit-balance`, 1a15b7c |
 | hand-off views | LEF and models equal to every rebuild | rebuilt passed (the committed LEF and three models, renewed at 1a15b7c, equal the rebuilt ones); check_views pins and slow-corner timing passed (within 25 ps) | `unit-balance`, 1a15b7c |
-| CI (`bash .ci/run`) | about 20 minutes | 2,024 s with an empty HOME, 8 passed, 0 failed (the cores shared with the release build); 1,173 s alone at 2cb781d | fresh clone, bfa813b |
+| CI (`bash .ci/run`) | about 20 minutes | 660 s with an empty HOME, 8 passed, 0 failed (beside the release build for its whole run) | fresh clone, ea870d4 |
 
 Stage run times of `unit-balance` on 8 threads, on a 15-core machine: synthesis 47 s, floorplan, grid and placement
 196 s, tree and repairs 140 s, global route 270 s, detailed route 852 s, ECO 278 s, finish and GDS 15 s, views about
 3 minutes; `signoff run` in full took about 30 minutes on 10 jobs (DRC 1,609 s). The per-stage slack table is
 `runs/stage_slack.rst` (generator `scripts/stage_slack.tcl`, from run `unit-balance`'s sign-off folder).
+
+## Release 1.1
+
+Release 1.1 is commit **ea870d4**. It was built in a fresh clone of that commit with an empty build folder (a link to
+a folder outside the checkout) by one command, `make release SIGNOFF_JOBS=10`, which exited 0 after 5,655 s (the
+project's CI ran beside it for its first 11 minutes). In that order:
+
+* every flow stage from synthesis to GDS (39 minutes; detailed route 1,004 s), with the project's own scripts on the
+  result (`make routed-checks`: SRAM skew, register sinks 22 at most, unit paths, floorplan and scan targets, scan
+  shift and the four-state run) and the views (`make views`, `check_views` passed);
+* `signoff run signoff/arcus_spp.toml` in full with `--record` (folder `build/signoff-full`): **SIGNOFF PASS, 30
+  checks** (not applicable: frozen, levels, faults, and record while recording; DRC 1,845 s, 31 minutes in all). The
+  figures it wrote to `runs/signoff.csv` and the table `runs/stage_slack.rst` equal the committed ones byte for byte,
+  so the clone's work tree stayed clean;
+* `make signoff-checks` on that extraction: unit paths (spread 1.164 ns), SRAM skew (0.218 ns), clock tree (every
+  unit within 0.25 ns, `u_accum` 0.235 ns; `clk` skew 0.309 ns, insertion 2.498 ns) and the slack table: **PASS**;
+* `signoff run signoff/arcus_spp.toml --release` (folder `build/signoff-release`): **SIGNOFF PASS, 31 checks
+  passed** (not applicable: frozen, levels, faults), with lock, rebuilt (the committed LEF and three models equal the
+  rebuilt ones) and record (18 of 18 figures within bounds of `runs/signoff.csv`). Excerpt in
+  `runs/release_1_1_excerpt.txt`.
+
+The release's final DEF and netlist are byte-equal to those of run `unit-balance` (built in the main checkout from
+the same stage inputs), so the figures in the targets table hold for both: setup +0.074 ns (func slow), hold
++0.051 ns (fast), TNS 0; DRC 0 over 862 rules, LVS clean, 0 router and antenna violations; IR 0.044% (0.531 mV);
+58.95 mW; die 2,977,539 um2; latency 27 cycles; 62,661 placed cells; `clk` skew 0.309 ns and insertion 2.256 ns
+mean, 2.498 ns latest at slow. CI on a fresh clone of ea870d4 with an empty HOME: 8 passed, 0 failed, 660 s.
+
+Views, written by `make views` into `build/flow/views/` and, for the first four, committed in `views/` (renewed at
+1a15b7c from the unit-balanced database): `arcus_spp.lef`, `arcus_spp_slow.lib`, `arcus_spp_typ.lib`,
+`arcus_spp_fast.lib`, `arcus_spp.gds`, `arcus_spp.v`, `arcus_spp_pg.v`, SPEF at each corner, and the SDC of `func`
+and `shift`. The integration notes list them.
+
+Closed in this release: the clock skew within `u_accum` (0.264 ns in release 1.0, 0.235 ns now), the build at one
+commit, and the release-bar run after the recording run. Open: nothing; the known weaknesses are listed below.
 
 ## Release 1.0
 
@@ -99,7 +135,7 @@ Views, written by `make views` into `build/flow/views/` and, for the first four,
 `arcus_spp_pg.v`, SPEF at each corner, and the SDC of `func` and `shift`. The integration notes list them.
 
 `make release` runs `make signoff` and then the release-bar run in that order from one checkout; it was added at
-ce6a309 and has not yet run whole.
+ce6a309 and first ran whole for release 1.1.
 
 Open in this release: the clock skew within `u_accum` (0.264 ns against 0.25 ns), listed in `signoff/pending`, so
 the make target `signoff` exits with a failure from `make signoff-checks` although sign-off itself passes.
@@ -128,7 +164,7 @@ and the `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model self-test, vectors, sign-off function checks with mutants and coverage, the clock-gating rules and their self-test, flow through global placement with its checks, early sign-off, check self-tests |
-| `make signoff` | every stage from synthesis to GDS, the project's own scripts on the result (`make routed-checks`), the views (`make views`), then `signoff run` in full with `--record`, then the timing scripts on sign-off's extraction (`make signoff-checks`); outside CI, about 70 minutes on 15 cores (run `unit-balance`) |
+| `make signoff` | every stage from synthesis to GDS, the project's own scripts on the result (`make routed-checks`), the views (`make views`), then `signoff run` in full with `--record`, then the timing scripts on sign-off's extraction (`make signoff-checks`); outside CI, 81 minutes on 15 cores from an empty build folder (run `release-1.1`) |
 | `make release` | `make signoff`, then `signoff run signoff/arcus_spp.toml --release` into `build/signoff-release`; fails if either fails |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages to GDS, each redone when the content of its inputs changes |
 | `make routed-checks` | SRAM clock skew after the tree and routed, register sinks, per-unit paths, floorplan and scan targets, scan shift and the four-state run, on the final database |
