@@ -190,6 +190,8 @@ twice the requirements' estimate of about 32,000. We sized `OVERSAMPLE` against 
   the ECO routes again. A floorplan that feeds that channel from its open ends would remove the cause.
 - The unit balance put one `sg13g2_dlygate4sd1_1` into the clock tree (`clock_leaf_1410642`, one register), since no
   buffer delayed that single-load leaf: with one load a smaller buffer was earlier, not later.
+- The unit balance runs only inside the ECO stage of a full build; CI does not exercise it, and it has no run on a
+  bad input of its own. Its result is judged by `make signoff-checks` on sign-off's extraction.
 - Release 1.0 (bfa813b) was handed with the `u_accum` skew open; its build ran its first four stages at ce6a309 and
   the rest at bfa813b (same inputs), and its release-bar run ran beside, not after, the recording run.
 - Two mutants survive the sign-off bench (numbers 8 and 106 of its draw): an inverted clock on the idle shadow bank's
