@@ -29,7 +29,11 @@ foreach path [split [string trim [tee -q -s result.string select -list c:* a:kee
 design -load elaborated
 
 # GENERIC SYNTHESIS
-synth -top $design -booth -noabc -extra-map $adder_map
+synth -top $design -booth -noabc -run :fine
+foreach {module map} $fast_adders {
+    techmap -map +/techmap.v -map $map $module/t:\$alu
+}
+synth -top $design -noabc -run fine:
 
 # FLOP NAMES
 # Flops are named after the register bits that they hold inside their own module, before flattening adds the
