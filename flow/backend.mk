@@ -9,9 +9,9 @@ gds: $(FLOW)/final.gds
 
 # STAGE INPUTS
 $(FLOW)/cts.hash: $(FLOW)/place.odb FORCE
-	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/memory_hold.tcl flow/memory_clock.tcl,$(OPENROAD) -version)
+	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/cts.tcl flow/clock_balance.tcl flow/clock_channel.tcl flow/cts_repair.tcl flow/repair_chains.tcl flow/memory_hold.tcl flow/memory_clock.tcl,$(OPENROAD) -version)
 $(FLOW)/grt.hash: $(FLOW)/cts.odb FORCE
-	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/route_global.tcl flow/memory_hold.tcl,$(OPENROAD) -version)
+	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/route_global.tcl flow/repair_chains.tcl flow/memory_hold.tcl,$(OPENROAD) -version)
 $(FLOW)/route.hash: $(FLOW)/grt.odb FORCE
 	$(call hash,$< $(SETTINGS) flow/route_detail.tcl,$(OPENROAD) -version)
 $(FLOW)/eco.hash: $(FLOW)/route.odb FORCE

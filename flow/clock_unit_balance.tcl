@@ -2,13 +2,14 @@
 # The specification holds the registers of a unit within 0.25 ns of each other at the slow corner (section Timing
 # targets). The clock tree stage balances the tree on estimated wires (flow/clock_balance.tcl), but a routed clock net
 # that crosses a memory runs long over it, since the memory blocks Metal1 to Metal4 and Metal5 runs horizontally, and
-# the registers behind it come late (run record "Clock tree balance", section Macro crossings). Three mends of the
-# tree at the clock tree stage were judged there and did not meet the target routed.
+# the registers behind it come late (run record "Clock tree balance", section Macro crossings). The clock tree stage
+# now feeds the channel between the stacked memories from its open ends (flow/clock_channel.tcl), and this step is
+# kept as a guard that changes only buffer sizes.
 #
 # Here the spread is read on the routed parasitics at the slow corner, without derate, as the clock plan's target is
 # stated. A unit whose registers spread over the target less a margin gets the leaf buffers of its earliest registers
 # changed, round by round, until its earliest register lies within that spread of its latest. Each such leaf takes
-# the cell, among the tree's buffers, the smaller ones of their family and the smallest delay cell, that lifts the
+# the cell, among the tree's buffers and the smaller ones of their family, that lifts the
 # unit's earliest register on it over that floor by the least, or else as far as it can. A cell may stand only if the
 # leaf drives registers and the tree builder's dummy loads alone, if every register on it stays earlier than its own
 # unit's latest, and if the slew at its loads stays within the worst register clock slew of the whole clock before the
@@ -18,8 +19,8 @@
 #
 # Needs memory_clock.tcl (clock_arrival) and the routed parasitics of the slow corner read.
 
-# The cells that a leaf may take: the tree's buffers and smaller ones of their family, and the smallest delay cell.
-set ::unit_balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+# The cells that a leaf may take: the tree's buffers and smaller ones of their family. No delay cell is used in the tree.
+set ::unit_balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
 proc unit_balance_register_pins {clock} {
     set pins {}

@@ -2,6 +2,7 @@ source flow/config.tcl
 source flow/libraries.tcl
 source flow/memory_hold.tcl
 source flow/memory_clock.tcl
+source flow/repair_chains.tcl
 set build $::env(BUILD_DIR)
 set mode $::env(REPAIR_MODE)
 set ::clock_tree_built 1
@@ -31,7 +32,7 @@ if {$mode eq "func"} {
     lead_memory_clocks 0.1 0.22
     buffer_memory_outputs 100
     repair_design
-    repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
+    repair_setup -placement -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
     repair_memory_hold 0.15 cts
 }
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 20

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/memory_hold.tcl
+source flow/repair_chains.tcl
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 read_db $build/cts.odb
@@ -36,7 +37,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.4 -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal
+repair_setup -global_routing -setup_margin 0.4 -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal
 repair_memory_hold 0.1 grt
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 10
 repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
