@@ -24,10 +24,19 @@ read_sdc constraints/func.sdc
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 
 # SNAPSHOT
-# Each cell's master and place before the ECO, to find what it changed.
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+# Each cell's master, place and nets before the ECO, to find what it changed. The nets catch swapped pins and
+# removed buffers, which leave a cell's master and place as they were.
+proc cell_state {inst} {
+    set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]
+    list [[$inst getMaster] getName] [$inst getLocation] $nets
 }
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [cell_state $inst]
+}
+
+# The incremental global route starts before the first change, so that every net that the ECO touches gets guides.
+# Started later, a net whose driver the slew repair had resized was left without guides and unrouted.
+global_route -start_incremental
 
 # UNIT CLOCK BALANCE
 # Within each unit the registers' clock arrivals are held to the specification's 0.25 ns at slow, here with 0.02 ns in
@@ -138,7 +147,6 @@ foreach inst [$block getInsts] {
 puts [format "eco: after the slew repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 
 # REPAIR
-global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
 repair_memory_hold_small $eco_hold_margin $delay_cells
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
@@ -170,7 +178,7 @@ puts [format "eco: after repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack 
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[info exists before($name)] && $before($name) eq [cell_state $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -195,8 +203,9 @@ if {[dict size $touched]} {
     }
 }
 check_antennas -report_file $build/reports/eco_antennas.txt
-if {![design_is_routed]} {
-    error "the design has unrouted nets after the ECO"
+if {![design_is_routed -verbose]} {
+    write_db $build/eco_unrouted.odb
+    error "the design has unrouted nets after the ECO (database in eco_unrouted.odb)"
 }
 global_connect
 write_db $build/eco.odb
