@@ -125,3 +125,61 @@ those runs are in the run records and the README.
      - minor
      - Specified bit-exactly. The magnitude is 0, so software can tell.
      - bench `short_dwells`, model self-test
+
+Release 2.0
+-----------
+
+The plan as changed for release 2.0 (adders mapped by slack, the smaller outline, the channel between the lag banks
+clocked from its open ends) was read again against the requirements in the same way. Its cases are V1 to V6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The two channel branches start about 0.97 ns apart on the plan's 100 um a buffer model. Each lag bank's
+       read registers lie in both halves, so half of them would sit on a different branch from their `A_CLK`, with
+       OCV on up to 1.25 ns of unshared tree.
+     - serious
+     - The branches are balanced with the rest of the tree at the tree stage, and the memory clock step holds every
+       read register 0 to 0.2 ns after its `A_CLK`, whichever half it stands in. Stated in the specification.
+     - tree stage log (`memory clock:` lines, read registers 0.002 to 0.137 ns after `A_CLK` on both lag banks);
+       sign-off's SRAM skew and `make signoff-checks` (SRAM skew within 0.3 ns)
+   * - V2
+     - Hold at the lag banks' `A_DIN` and on scan links between registers on different channel branches, with a
+       one-mux data path at fast.
+     - minor
+     - The memory hold step puts delay cells at each `A_DIN` that misses the macro's hold, as before. Scan links are
+       timed in `shift` at fast.
+     - sign-off timing, hold at fast in `func` and `shift`; ECO log (`memory hold` lines)
+   * - V3
+     - On the plan's model (a buffer every 100 um, 0.12 ns each) the south corners lie 2,284 um from `clk`, which
+       would give 2.74 ns of insertion against the 2.5 ns allowed.
+     - minor
+     - The model is coarse: the tree uses `sg13g2_buf_8` and `sg13g2_buf_16` on Metal4 and Metal5 and reached
+       2.5 ns in the larger release 1.1 die. The limit stays as specified and is measured.
+     - `make signoff-checks` (clock tree, insertion at slow on sign-off's extraction)
+   * - V4
+     - A channel half without registers would get a clock buffer with no load, and a moved memory would leave a
+       buffer inside a macro.
+     - minor
+     - The buffers' places come from the two banks' queried outlines, and a half without registers gets no buffer.
+       Registers on gated clocks are moved out of the channel before the tree.
+     - tree stage log (`clock channel:` lines); `check_placement` in the tree stage
+   * - V5
+     - The floorplan text calls the band between the macro rows free of macros, but `u_acc_long` stands in it in the
+       east column.
+     - minor
+     - The text now names the east column's band between `u_acc_long` and `u_acc_power`.
+     - specification, Floorplan
+   * - V6
+     - The specification still gave the release 1.1 synthesis counts and not the release 2.0 adder choice.
+     - minor
+     - The Sizes section now gives the release 2.0 figures and the adder choice. K = 3 stays the nearest to the
+       estimate.
+     - run record "Area recovery"

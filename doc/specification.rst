@@ -19,6 +19,11 @@ level, allowed from 3 to 6. Trial synthesis gave 56,212 cells at the planned K =
 the estimate of about 32,000, so the block is built at K = 3, the nearest (see the run records). Everything below is
 written for a general K and the figures are given at K = 3.
 
+Those counts came from Kogge-Stone adders throughout. Release 2.0 maps each adder with the sparsest prefix tree that
+its stage's setup slack allows (Brent-Kung, and Sklansky in the CORDIC and the accumulator) and lets ABC map for area,
+which gives 38,508 cells and 631,557 um2 at K = 3 (run record "Area recovery"). K = 3 is still the nearest to the
+estimate.
+
 ==============================  =====================================================
 Item                            Value
 ==============================  =====================================================
@@ -349,7 +354,8 @@ the core. Data flow from west to east.
   registers, the bank select and the adder.
 * The moment unit sits at the east end and in the band under `u_acc_power`, with the output registers at the east edge.
 * Every macro's pins face the core: R0 on the north edge, MX on the south edge. The band between the rows is kept free
-  of macros so that the west-to-east buses cross there on Metal1 to Metal4, and on Metal5 over the macros.
+  of macros so that the west-to-east buses cross there on Metal1 to Metal4, and on Metal5 over the macros. In the east
+  column the band lies between `u_acc_long` and `u_acc_power`.
 * Samples enter on the west edge in bit order and moments leave on the east edge. AHB-Lite, `hclk`, `hresetn` and scan
   use the free stretch of the north edge to the west, and `clk` and `rst_n` the gap between the two north macros.
 
@@ -398,3 +404,12 @@ every 100 um the tree needs 12 to 13 buffer levels of about 0.12 ns at the slow 
 moment unit and the configuration banks add about 0.2 ns on their branches, so about 2.3 ns is needed and 2.5 ns is
 allowed. The chip balances its own tree to the `clk` and `hclk` pins and must allow for this delay behind them.
 Gated and free branches are balanced to the same mean, so the gates' delay is not a skew.
+
+The channel between `u_acc_short` and `u_acc_long` is walled on two sides by the lag banks, which block Metal1 to
+Metal4. Its registers are therefore clocked from the channel's two open ends. Before the tree is built, each half of the
+channel gets a clock buffer just outside its end, and the registers in that half hang on it, so the tree builder grows
+each half's branch inside the channel and no clock net to them crosses a macro. Both branches sit on the memories'
+clock tree and are balanced with the rest of the tree like the gated branches. The memories' own `A_CLK` pins stay on
+that tree, and the memory clock step holds every read register between 0 and 0.2 ns after its memory's `A_CLK`,
+whichever half it stands in. The buffers' places are taken from the two banks' outlines, and a half without registers
+gets no buffer. No delay cell is used in the tree.
