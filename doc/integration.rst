@@ -21,28 +21,101 @@ LEF abstract             `arcus_spp.lef`                outline, every signal pi
                                                         `VDD` and `VSS` pins, Metal1 to Metal5 obstructed outside the
                                                         pins, antenna gate and diffusion area of each signal pin
 timing models            `arcus_spp_slow.lib`,          `func` mode at slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-                         `arcus_spp_typ.lib`,           and fast (1.32 V, -40 C), each written with only its own corner
-                         `arcus_spp_fast.lib`           loaded and without driving cells or loads
+                         `arcus_spp_typ.lib`,           and fast (1.32 V, -40 C).
+                         `arcus_spp_fast.lib`,
+                         `arcus_spp_shift_slow.lib`,    `shift` mode at slow and fast. Every model is written with only
+                         `arcus_spp_shift_fast.lib`     its own corner loaded, without driving cells or loads, and with
+                                                        the block's derate in its setup and hold arcs
 netlists                 `arcus_spp.v`,                 the final netlist without fill cells, and the same with supply
                          `arcus_spp_pg.v`               pins for the chip's LVS
 SPEF                     `arcus_spp_{slow,typ,fast}`    the kit's extraction rules at sign-off's corner capacitance
                          `.spef`                        (1.12, 1.00 and 0.88 times nominal)
-SDC                      `arcus_spp_func.sdc`,          each mode's constraints with the interface file merged in
-                         `arcus_spp_shift.sdc`
+SDC                      `arcus_spp_func_{slow,typ,`    each mode's constraints with the interface file merged in and
+                         `fast}.sdc`,                   the port budgets as plain numbers at that corner, one file for
+                         `arcus_spp_shift_{slow,`       each model
+                         `fast}.sdc`
 per-stage slack table    `runs/stage_slack.rst`         worst setup at slow and hold at fast of every register stage,
                                                         port group, memory access and the AHB-Lite slave
 =======================  =============================  ============================================================
 
-`make views` checks them before it ends. The LEF's outline and pins must equal the final DEF's. A one-instance top
-built from the LEF and the slow model, under the block's own port budgets, must give each port group's worst setup
-and hold slack within 25 ps of the routed block's at derates of 1.0. `make views-selftest` shows the check failing on
-a LEF with one pin moved by a track and on a fast model written with the slow corner also loaded.
+Figures in this section are from views written from the release 1.1 database (`build/flow` at commit 7304de9),
+and will change with a new database.
 
-The models carry no on-chip variation, since `write_timing_model` drops the derates. With the chip's own 5% derate on
-top, a model's input paths read up to 0.45 ns optimistic in setup (bus inputs) and 0.25 ns in hold (sample inputs),
-and outputs about 0.1 ns pessimistic. The chip should keep that margin at the block's ports or take the block's own
-figures from the slack table. There is no `shift` model. The SDC files source the sign-off command's SDC helpers
-(`/opt/signoff/sdc.tcl`), which the chip's timing tool must also read.
+Port budgets in the SDC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints count each port budget from the register whose clock arrival lies nearest to the mean
+over the registers, and that register is found on the loaded layout by the sign-off command's own SDC procedures
+(`/opt/signoff/sdc.tcl`). The views' SDC reads in the chip's timing tool alone. For each mode and corner,
+`flow/views_constraints.tcl` loads the final database with that corner's libraries and the views' extraction, reads
+the committed constraints, and writes the reference register's clock arrival into each budget as a number. Under
+the 5% derate the timer takes the register's late arrival for every `-max` budget and its early arrival for every
+`-min` budget, so an input delay is the budget plus that arrival and an output delay the budget minus it. The clocks
+are propagated, as after the tree. A file therefore holds only at its own corner.
+
+=======  ======  ============================================  ==================  ============
+Clock    Corner  Reference register                            Early / late        Mean over
+                                                               arrival             registers
+=======  ======  ============================================  ==================  ============
+`clk`    slow    `u_lag.square_q_q[28]_reg`                    2.143 / 2.369 ns    2.256 ns
+`clk`    typ     `u_prev_buffer.read_data_q[51]_reg`           1.343 / 1.484 ns    1.414 ns
+`clk`    fast    `u_lag.y_q_q[35]_reg`                         0.906 / 1.001 ns    0.953 ns
+`hclk`   slow    `u_regs.hrdata_q[0]_reg`                      1.283 / 1.418 ns    1.350 ns
+`hclk`   typ     `u_config_sync.hold_coef[45]_reg`             0.814 / 0.899 ns    0.856 ns
+`hclk`   fast    `u_config_sync.hold_weight_short[0]_reg`      0.551 / 0.609 ns    0.580 ns
+=======  ======  ============================================  ==================  ============
+
+`shift` gives the same registers and arrivals at slow and fast. At slow, for example, the sample inputs carry
+`-max 5.369` and `-min 2.143` against `clk`, and the moment outputs `-max 1.031` and `-min -2.143`.
+
+Derates in the models
+~~~~~~~~~~~~~~~~~~~~~
+
+`write_timing_model` sets the derates aside while it writes, and a derate on cell delays leaves a setup or hold arc
+as it is, so a model on its own reads the block's inputs without on-chip variation. Before it writes each model,
+`flow/views_timing.tcl` times every input edge under that model's SDC with the 5% derate and without it. The budgets
+there are fixed numbers, so the difference is what the derate costs inside the block, on the data path and the
+capturing clock. It is added to the edge's setup or hold arc, and never taken off. The largest margins at slow are
+0.374 ns in setup (`haddr[3]`, both modes) and 0.148 ns in hold (`smp_valid`; 0.170 ns on `scan_in[5]` in `shift`),
+and at fast 0.141 ns and 0.062 ns (0.072 ns in `shift`).
+
+The clock-to-output arcs get no margin. They are delays, and the chip's 5% derate on cell delays scales them as the
+block's own derate scales its launching clock and output path. The models are therefore meant to be timed under
+that derate, applied to the macro as to any other cell, and not with a derate on constraint arcs
+(`set_timing_derate -cell_check`), which would count the margins twice. The falling edge of `rst_n` (reset
+assertion, bounded by its `set_max_delay`) has no arc in the `func` models.
+
+Checks
+~~~~~~
+
+`make views` checks the views before it ends. The LEF's outline and pins must equal the final DEF's. For each model
+a one-instance top is built from the LEF and the model and timed under the SDC of the model's mode and corner, with
+its 5% derate. Each port group's worst setup and hold slack there must lie at most 25 ps above the routed block's
+slack under the committed constraints, which is sign-off's reading, and at most 50 ps below it. The routed block is
+also timed under the views' SDC, which must read every group within 2 ps of the committed constraints. An SDC that
+still names the sign-off command's procedures, sources a file or holds a Tcl `if` fails before any timing. The reset
+is shown and not compared, since its bound ignores the clock latency that a Liberty arc always includes.
+
+==============  =================  ===========================  ===========================
+Port group      Check              Model minus block, slow      Model minus block, fast
+                                   without / with margins       without / with margins
+==============  =================  ===========================  ===========================
+sample inputs   setup              +0.161 / +0.013 ns           +0.072 / +0.010 ns
+sample inputs   hold               +0.129 / -0.015 ns           +0.051 / -0.010 ns
+bus inputs      setup              +0.388 / +0.014 ns           +0.151 / +0.011 ns
+bus inputs      hold               +0.062 / -0.019 ns           +0.023 / -0.012 ns
+moment outputs  setup, hold        -0.016, +0.015 ns            -0.010, +0.009 ns
+bus outputs     setup, hold        -0.016, +0.015 ns            -0.012, +0.011 ns
+==============  =================  ===========================  ===========================
+
+The rows are for `func`; the outputs have no margins, so they read the same in both columns. Over all five models
+the top reads from 19 ps below to 18 ps above the block (`shift` at slow, `fabric_scan_input` setup +0.018 ns),
+and the views' SDC reads the block within 0.5 ps of the committed constraints. A positive figure is optimistic.
+
+`make views-selftest` shows the check failing on a LEF with one pin moved by a track, on a fast model written with
+the slow corner also loaded (moment outputs 1.434 ns optimistic in hold), on a slow model written without the
+margins (bus inputs 0.388 ns optimistic in setup), on the merged constraints that still source
+`/opt/signoff/sdc.tcl`, and on an SDC whose sample-input setup budget has lost its clock arrival (2.369 ns off).
 
 Signal pins
 -----------
@@ -158,7 +231,7 @@ What the chip must check
   chip's fill around the macro are the chip's to check.
 * TopMetal2 over the block. The chip may route TopMetal2 across the block, and TopMetal1 between the supply straps;
   its straps must cross the block's at 600 um or less per net (above).
-* Clock insertion and hold at the ports with the chip's own derates, against the slack table rather than the models'
-  figures alone.
+* Clock insertion and hold at the ports. The models' arcs count from the `clk` and `hclk` pins and expect the chip's
+  5% derate on cell delays (section Views).
 * Dynamic drop, which static IR does not cover. Every worst spot of the static runs lies at clock tree and memory hold
   buffers.

@@ -1,7 +1,6 @@
-source flow/config.tcl
+source flow/views_libraries.tcl
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
-set libs(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_name}_typ_1p20V_25C.lib]
 
 # ONE CORNER
 # Each timing view is written in a session of its own with only its corner's libraries and parasitics. With several

@@ -9,11 +9,20 @@ from pathlib import Path
 
 # The top times the chip's driving cells, the clock drivers included, into each model pin's lumped capacitance, and
 # reads the output delays from tables at a lumped load, where the block sees the extracted wires of its port nets.
-# On the final database that moves the slack by at most 16 ps at the slow corner and 10 ps at the fast one.
+# On the final database that moves the slack by at most 19 ps at the slow corner and 12 ps at the fast one.
 TOLERANCE_NS = 0.025
+# A margin counted twice, or a budget whose reference arrival is derated twice, shows as pessimism: it would cost the
+# chip slack that the block does not need.
+PESSIMISM_NS = 0.050
+# The views' constraints carry the reference register's early and late clock arrival as numbers, rounded to 1 ps,
+# where the committed ones name the register, so the two must read the block alike.
+PLAIN_TOLERANCE_NS = 0.002
 # The reset is bounded by a set_max_delay that ignores the clock latency. A Liberty arc is always taken against the
 # clock pin, so the model's slack there includes the latency and is shown, not compared.
 UNCOMPARED = {"compute_reset": "max delay without clock latency"}
+# Words that only the sign-off command's own SDC procedures, or Tcl beyond SDC, would read.
+SIGNOFF_WORDS = re.compile(r"\{\*\}|\bat_mean_arrival\b|\bmean_clock_arrival\b|clock_tree_built|/opt/"
+                           r"|^\s*source\b|^\s*if\b")
 OBSTRUCTED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SESSION_SECONDS = 1800
 
@@ -198,8 +207,8 @@ def check_pins(arguments):
 
 # TIMING
 def run_side(arguments, side, table, extra):
-    environment = dict(os.environ, CHECK_VIEWS_SIDE=side, CHECK_VIEWS_CORNER=arguments.corner,
-                       CHECK_VIEWS_TABLE=str(table), **extra)
+    environment = dict(os.environ, CHECK_VIEWS_SIDE=side, CHECK_VIEWS_MODE=arguments.mode,
+                       CHECK_VIEWS_CORNER=arguments.corner, CHECK_VIEWS_TABLE=str(table), **extra)
     log = table.with_suffix(".log")
     with open(log, "w") as output:
         result = subprocess.run(shlex.split(arguments.openroad) + ["scripts/check_views.tcl"], env=environment,
@@ -213,49 +222,83 @@ def run_side(arguments, side, table, extra):
         fields = line.split("\t")
         if fields[0] == "latency" and len(fields) == 3:
             latencies[fields[1]] = float(fields[2])
-        elif fields[0] == "slack" and len(fields) == 6:
-            slacks[tuple(fields[1:4])] = None if fields[5] == "none" else float(fields[5])
+        elif fields[0] == "slack" and len(fields) == 5:
+            slacks[tuple(fields[1:3])] = None if fields[4] == "none" else float(fields[4])
         else:
             raise RuntimeError(f"{table}: unparsed line '{line}'")
     return latencies, slacks
 
 
+def signoff_words(path):
+    faults = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        code = line.split("#", 1)[0]
+        found = SIGNOFF_WORDS.search(code)
+        if found:
+            faults.append(f"sdc: {path}:{number} names '{found.group(0).strip()}': {line.strip()[:80]}")
+    return faults
+
+
+def difference(first, second):
+    if first is None and second is None:
+        return None, "no path in either"
+    if first is None or second is None:
+        return None, "FAIL: a path in only one"
+    return first - second, ""
+
+
 def check_timing(arguments):
+    faults = signoff_words(arguments.sdc)
+    for fault in faults:
+        print(fault)
+    if faults:
+        return False
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
-    latencies, block = run_side(arguments, "block", build / f"block_{arguments.corner}.tsv",
+    scene = f"{arguments.mode}_{arguments.corner}"
+    latencies, block = run_side(arguments, "block", build / f"block_{scene}.tsv",
                                 {"CHECK_VIEWS_DATABASE": arguments.database, "CHECK_VIEWS_SPEF": arguments.spef})
-    latency_words = " ".join(f"{clock} {value}" for clock, value in latencies.items())
-    _, model = run_side(arguments, "top", build / f"top_{arguments.corner}.tsv",
+    _, plain = run_side(arguments, "plain", build / f"plain_{scene}.tsv",
+                        {"CHECK_VIEWS_DATABASE": arguments.database, "CHECK_VIEWS_SPEF": arguments.spef,
+                         "CHECK_VIEWS_SDC": arguments.sdc})
+    _, model = run_side(arguments, "top", build / f"top_{scene}.tsv",
                         {"CHECK_VIEWS_LEF": arguments.lef, "CHECK_VIEWS_LIBERTY": arguments.liberty,
-                         "CHECK_VIEWS_LATENCY": latency_words})
-    print(f"corner {arguments.corner}, mean clock arrival " +
-          ", ".join(f"{clock} {value:.3f} ns" for clock, value in latencies.items()))
-    print(f"{'':<23} {'committed':>17} {'derates at 1.0':>17}")
-    print(f"{'group':<16} {'check':<6} {'block':>8} {'model':>8} {'block':>8} {'model':>8} {'model-block':>12}")
-    passed = True
+                         "CHECK_VIEWS_SDC": arguments.sdc})
     groups = sorted({key[0] for key in block}, key=[key[0] for key in block].index)
-    if {key[0] for key in model} != set(groups):
+    if {key[0] for key in plain} != set(groups) or {key[0] for key in model} != set(groups):
         raise RuntimeError("the block and the top report different port groups")
+    print(f"{arguments.liberty}: mode {arguments.mode} at the {arguments.corner} corner, mean clock arrival " +
+          ", ".join(f"{clock} {value:.3f} ns" for clock, value in latencies.items()))
+    print(f"{'':<28} {'block':>8} {'plain SDC':>10} {'top, model':>21}")
+    print(f"{'group':<21} {'check':<6} {'slack':>8} {'- block':>10} {'slack':>8} {'- block':>12}")
+    passed = True
     for group in groups:
         for check in ("setup", "hold"):
-            values = [table.get((group, check, derate)) for derate in ("committed", "none") for table in (block, model)]
-            text = ["none" if value is None else f"{value:8.3f}" for value in values]
+            verdicts = []
+            block_slack = block.get((group, check))
+            model_slack = model.get((group, check))
+            plain_offset, verdict = difference(plain.get((group, check)), block_slack)
+            if plain_offset is not None and abs(plain_offset) > PLAIN_TOLERANCE_NS:
+                verdict = f"FAIL: plain SDC off by {plain_offset:+.3f} ns"
+            if verdict:
+                verdicts.append(verdict)
+            model_offset, verdict = difference(model_slack, block_slack)
             if group in UNCOMPARED:
                 verdict = f"not compared: {UNCOMPARED[group]}"
-            elif values[2] is None and values[3] is None:
-                verdict = "no path in either"
-            elif values[2] is None or values[3] is None:
-                verdict = "FAIL: a path in only one"
-                passed = False
-            else:
-                difference = values[3] - values[2]
-                verdict = f"{difference:+12.3f}"
-                if abs(difference) > TOLERANCE_NS:
-                    verdict += f"  FAIL: beyond {TOLERANCE_NS:.3f} ns"
-                    passed = False
-            print(f"{group:<16} {check:<6} {text[0]:>8} {text[1]:>8} {text[2]:>8} {text[3]:>8} {verdict}")
-    print(f"tolerance {TOLERANCE_NS:.3f} ns on the slack with derates at 1.0")
+            elif model_offset is not None and model_offset > TOLERANCE_NS:
+                verdict = f"FAIL: optimistic by {model_offset:.3f} ns"
+            elif model_offset is not None and model_offset < -PESSIMISM_NS:
+                verdict = f"FAIL: pessimistic by {-model_offset:.3f} ns"
+            if verdict and verdict not in verdicts:
+                verdicts.append(verdict)
+            passed = passed and not any(verdict.startswith("FAIL") for verdict in verdicts)
+            slacks = ["" if value is None else f"{value:.3f}" for value in (block_slack, model_slack)]
+            offsets = ["" if value is None else f"{value:+.3f}" for value in (plain_offset, model_offset)]
+            print(f"{group:<21} {check:<6} {slacks[0]:>8} {offsets[0]:>10} {slacks[1]:>8} {offsets[1]:>12}  "
+                  + "; ".join(verdicts))
+    print(f"under the constraints' derates: the model at most {TOLERANCE_NS:.3f} ns optimistic and "
+          f"{PESSIMISM_NS:.3f} ns pessimistic against the block, the plain SDC within {PLAIN_TOLERANCE_NS:.3f} ns "
+          "of the committed one")
     return passed
 
 
@@ -268,6 +311,8 @@ def main():
     timing = commands.add_parser("timing", help="the LEF and a timing model in a one-instance top against the block")
     timing.add_argument("--lef", required=True)
     timing.add_argument("--liberty", required=True)
+    timing.add_argument("--sdc", required=True, help="the views' plain constraints of this mode and corner")
+    timing.add_argument("--mode", required=True)
     timing.add_argument("--corner", required=True)
     timing.add_argument("--database", required=True)
     timing.add_argument("--spef", required=True)

@@ -1,5 +1,6 @@
-source flow/config.tcl
+source flow/views_libraries.tcl
 set side $::env(CHECK_VIEWS_SIDE)
+set mode $::env(CHECK_VIEWS_MODE)
 set corner $::env(CHECK_VIEWS_CORNER)
 set table $::env(CHECK_VIEWS_TABLE)
 
@@ -10,6 +11,10 @@ set groups {
     moment_outputs to {$moment_outputs}
     bus_inputs from {$bus_inputs}
     bus_outputs to {$bus_outputs}
+    compute_scan_inputs from {$compute_scan_inputs}
+    compute_scan_outputs to {$compute_scan_outputs}
+    fabric_scan_input from {[get_ports {scan_in[8]}]}
+    fabric_scan_output to {[get_ports {scan_out[8]}]}
     compute_reset from {[get_ports rst_n]}
 }
 
@@ -24,25 +29,16 @@ proc worst_slack {direction ports side} {
     return [expr {$worst eq "" ? "none" : [format %.4f $worst]}]
 }
 
-# Each group's worst slack under the committed constraints, and again with the derates at 1.0, since
-# write_timing_model takes the derates out while it writes and the model carries none.
+# Each group's worst slack under the constraints and their derates.
 proc write_table {table groups latencies} {
     set output [open $table w]
     dict for {clock latency} $latencies {
         puts $output "latency\t$clock\t[format %.4f $latency]"
     }
-    foreach derate {committed none} {
-        if {$derate eq "none"} {
-            foreach side {-early -late} {
-                set_timing_derate $side -cell_delay 1.0
-                set_timing_derate $side -net_delay 1.0
-            }
-        }
-        foreach {name direction ports} $groups {
-            set ports [uplevel #0 [list subst $ports]]
-            foreach {check side} {setup max hold min} {
-                puts $output "slack\t$name\t$check\t$derate\t[llength $ports]\t[worst_slack $direction $ports $side]"
-            }
+    foreach {name direction ports} $groups {
+        set ports [uplevel #0 [list subst $ports]]
+        foreach {check side} {setup max hold min} {
+            puts $output "slack\t$name\t$check\t[llength $ports]\t[worst_slack $direction $ports $side]"
         }
     }
     close $output
@@ -55,22 +51,25 @@ foreach lib $libs($corner) {
     read_liberty $lib
 }
 
-if {$side eq "block"} {
+if {$side ne "top"} {
     # ROUTED BLOCK
-    # The final database with its own extraction at this corner, under the committed constraints.
+    # The final database with its own extraction at this corner, under the committed constraints or the views' own.
     read_db $::env(CHECK_VIEWS_DATABASE)
     read_spef $::env(CHECK_VIEWS_SPEF)
-    read_sdc constraints/func.sdc
+    read_sdc [expr {$side eq "block" ? "constraints/$mode.sdc" : $::env(CHECK_VIEWS_SDC)}]
     set latencies {}
-    foreach clock [all_clocks] {
-        dict set latencies [get_name $clock] [mean_clock_arrival $clock]
+    if {$side eq "block"} {
+        foreach clock [all_clocks] {
+            dict set latencies [get_name $clock] [mean_clock_arrival $clock]
+        }
     }
     write_table $table $groups $latencies
     exit 0
 }
 
 # ONE-INSTANCE TOP
-# The block's LEF and timing model under a top with the same ports, which the chip stands in for.
+# The block's LEF and timing model under a top with the same ports and the views' constraints, which the chip stands
+# in for.
 read_lef $tech_lef
 read_lef $::env(CHECK_VIEWS_LEF)
 read_liberty $::env(CHECK_VIEWS_LIBERTY)
@@ -103,26 +102,5 @@ puts $output "endmodule"
 close $output
 read_verilog $top
 link_design ${design}_top
-
-# PORT BUDGETS
-# The committed budgets count from the block's mean clock arrival at its registers, which the model folds into its
-# arcs. Each input delay is therefore read that much later and each output delay that much earlier, at this corner.
-set latencies {}
-foreach {clock latency} $::env(CHECK_VIEWS_LATENCY) {
-    dict set latencies $clock $latency
-}
-proc shifted_delay {command sign arguments} {
-    set option [lsearch -exact $arguments -clock]
-    if {$option < 0 || [lsearch -exact $arguments -reference_pin] >= 0} {
-        error "$command $arguments: a budget of the top needs -clock and no reference pin"
-    }
-    set shift [dict get $::latencies [lindex $arguments $option+1]]
-    set delay [expr {[lindex $arguments end-1] + $sign * $shift}]
-    committed_$command {*}[lreplace $arguments end-1 end-1 $delay]
-}
-rename set_input_delay committed_set_input_delay
-rename set_output_delay committed_set_output_delay
-proc set_input_delay {args} { shifted_delay set_input_delay 1 $args }
-proc set_output_delay {args} { shifted_delay set_output_delay -1 $args }
-read_sdc constraints/func.sdc
-write_table $table $groups $latencies
+read_sdc $::env(CHECK_VIEWS_SDC)
+write_table $table $groups {}

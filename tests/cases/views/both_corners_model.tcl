@@ -14,6 +14,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $views/${design}_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc $views/work/model_func.sdc
+read_sdc $views/work/model_func_fast.sdc
 read_sdc $views/work/port_slews_fast.sdc
 write_timing_model -scene fast -library_name ${design}_fast -cell_name $design $::env(CASE_OUTPUT)
