@@ -21,7 +21,7 @@ written for a general K and the figures are given at K = 3.
 
 Those counts came from Kogge-Stone adders throughout. Release 2.0 maps each adder with the sparsest prefix tree that
 its stage's setup slack allows (Brent-Kung, and Sklansky in the CORDIC and the accumulator) and lets ABC map for area,
-which gives 38,508 cells and 631,557 um2 at K = 3 (run record "Area recovery"). K = 3 is still the nearest to the
+which gives 38,619 cells and 642,836 um2 at K = 3 (run record "Area recovery"). K = 3 is still the nearest to the
 estimate.
 
 ==============================  =====================================================

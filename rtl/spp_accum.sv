@@ -32,7 +32,7 @@ module spp_accum #(
 );
 
   localparam int PARTIAL_WIDTH = 24 + $clog2(K);
-  localparam int MASK_SPAN     = 20;   // operand bits per mask copy
+  localparam int MASK_SPAN     = 10;   // operand bits per mask copy
   localparam int LOAD_SPAN     = 10;   // result bits per load copy, each reaching two cells
   localparam int KEEP_COPIES   = (5 * 32 + MASK_SPAN - 1) / MASK_SPAN;
   localparam int ADD_COPIES    = (2 * (PARTIAL_WIDTH + 24) + MASK_SPAN - 1) / MASK_SPAN;
