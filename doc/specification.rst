@@ -19,10 +19,10 @@ level, allowed from 3 to 6. Trial synthesis gave 56,212 cells at the planned K =
 the estimate of about 32,000, so the block is built at K = 3, the nearest (see the run records). Everything below is
 written for a general K and the figures are given at K = 3.
 
-Those counts came from Kogge-Stone adders throughout. Release 2.0 maps each adder with the sparsest prefix tree that
-its stage's setup slack allows (Brent-Kung, and Sklansky in the CORDIC and the accumulator) and lets ABC map for area,
-which gives 38,619 cells and 642,836 um2 at K = 3 (run record "Area recovery"). K = 3 is still the nearest to the
-estimate.
+Those counts came from Kogge-Stone adders throughout. Release 2.0 maps each adder with the sparsest prefix tree that its
+stage's setup slack allows (Brent-Kung in the whitening unit and the smaller ones, Sklansky in the lag, accumulator,
+moment and CORDIC units) and lets ABC map for area, which gives 39,202 cells and 643,437 um2 at K = 3 (run record "Area
+recovery"). K = 3 is still the nearest to the estimate.
 
 ==============================  =====================================================
 Item                            Value

@@ -24,7 +24,7 @@ set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Adders keep Yosys's own Brent-Kung carry tree, except in the units whose setup slack needs a denser one (run
 # record "Area recovery").
-set fast_adders {spp_cordic* +/choices/sklansky.v spp_accum* +/choices/sklansky.v}
+set fast_adders {spp_cordic* +/choices/sklansky.v spp_accum* +/choices/sklansky.v spp_lag* +/choices/sklansky.v spp_moment* +/choices/sklansky.v}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 set tie_high {sg13g2_tiehi L_HI}

@@ -201,7 +201,7 @@ module arcus_spp #(
   // WHITENING
   logic [K-1:0][15:0] white_i;
   logic [K-1:0][15:0] white_q;
-  logic               vector_load;
+  logic [1:0]         vector_load;
   logic [8:0]         white_gate;
   logic               white_first_pulse;
   logic               white_last_pulse;

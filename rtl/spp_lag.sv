@@ -8,7 +8,7 @@ module spp_lag #(
   // WHITENED VECTOR AND ITS TAGS
   input  logic [K-1:0][15:0]          white_i,
   input  logic [K-1:0][15:0]          white_q,
-  input  logic                        vector_load,
+  input  logic [1:0]                  vector_load,   // tag registers, then the serializer
   input  logic [8:0]                  gate,
   input  logic                        first_pulse,
   input  logic                        last_pulse,
@@ -50,7 +50,7 @@ module spp_lag #(
       last_pulse_q  <= 1'b0;
       interval_q    <= 1'b0;
       bank_q        <= 1'b0;
-    end else if (vector_load) begin
+    end else if (vector_load[0]) begin
       gate_q        <= gate;
       first_pulse_q <= first_pulse;
       last_pulse_q  <= last_pulse;
@@ -67,7 +67,7 @@ module spp_lag #(
   logic [K-1:0]                               select_chain;
 
   always_comb begin
-    select_chain[0] = vector_load;
+    select_chain[0] = vector_load[1];
     for (int s = 1; s < K; s++) begin
       select_chain[s] = select_q[s - 1][SELECT_COPIES-1];
     end

@@ -23,7 +23,7 @@ module spp_whiten #(
   output logic [K-1:0][15:0]   white_q_q,
 
   // TAGS, ONE CYCLE AHEAD OF THE VECTOR
-  output logic                 vector_load_q,
+  output logic [1:0]           vector_load_q,     // tag registers, then the serializer
   output logic [8:0]           gate_q,
   output logic                 first_pulse_q,
   output logic                 last_pulse_q,
@@ -118,9 +118,9 @@ module spp_whiten #(
     return rounded[15:0];
   endfunction
 
-  // The lag unit's copy of the load strobe is kept apart from these, which steer the vector bits.
+  // The lag unit's two copies of the load strobe are kept apart from these, which steer the vector bits.
   (* keep *) logic [LOAD_COPIES-1:0] load_q;
-  (* keep *) logic                   vector_load_copy_q;
+  (* keep *) logic [1:0]             vector_load_copy_q;
 
   for (genvar c = 0; c < LOAD_COPIES; c++) begin : g_load
     always_ff @(posedge clk or negedge rst_n) begin
@@ -132,11 +132,13 @@ module spp_whiten #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      vector_load_copy_q <= 1'b0;
-    end else begin
-      vector_load_copy_q <= last_product_q;
+  for (genvar c = 0; c < 2; c++) begin : g_vector_load
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vector_load_copy_q[c] <= 1'b0;
+      end else begin
+        vector_load_copy_q[c] <= last_product_q;
+      end
     end
   end
 
