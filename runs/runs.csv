@@ -11,3 +11,12 @@ balanced-tree,2026-12-23,2825c10,0f37cf56dd,route,62661,,56,0.075,0.000,0.052,0,
 release-1.0,2026-12-23,bfa813b,0f37cf56dd,route,62661,,56,0.075,0.000,0.052,0,0,"release 1.0: --release SIGNOFF PASS, 31 checks, lock and rebuilt views passed; fresh clone, flow stages at ce6a309 (synthesis to placement) and bfa813b (tree onward), same inputs; DEF and netlist equal to balanced-tree's; own u_accum unit skew 0.264 ns stays pending"
 unit-balance,2026-12-24,1a15b7c,0f37cf56dd,route,62661,,56,0.074,0.000,0.051,0,0,"SIGNOFF PASS, 30 checks, built from an empty build folder with the stage inputs of 43a1cd1, views and record at 1a15b7c; ECO balances each unit's clock on the routed wires: 31 leaves of u_accum changed, u_accum skew 0.264 to 0.235 ns; make signoff-checks passed whole; nothing pending"
 release-1.1,2026-12-24,ea870d4,0f37cf56dd,route,62661,,56,0.074,0.000,0.051,0,0,"release 1.1: make release in a fresh clone from an empty build folder, all at ea870d4: make signoff SIGNOFF PASS 30 checks (record unchanged), signoff-checks passed, then --release SIGNOFF PASS 31 checks (lock, rebuilt, record); DEF and netlist equal to unit-balance's; nothing pending"
+area-brent-kung,2026-12-24,7304de9+,0f37cf56dd,place,42265,1452877,54,-0.206,-2.209,-0.179,,,"step A of record Area recovery: Brent-Kung adders everywhere, 672,181 um2 at synthesis; die 2340.96 x 1179.36 um"
+area-map-a,2026-12-24,7304de9+,0f37cf56dd,place,37895,1418429,54,-0.254,-1.666,-0.184,,,"step B: A with ABC map -a, 631,457 um2; through the tree stage setup -0.357 ns on one CORDIC path behind 23 rebuffer cells in series, +0.115 ns once removed"
+area-nf,2026-12-24,7304de9+,0f37cf56dd,place,33337,1393026,54,-0.552,-18.632,-0.172,,,"step C: A with ABC &nf, 603,915 um2; CORDIC and accumulator lose 0.3 ns; not taken"
+area-nf-kogge-stone,2026-12-24,7304de9+,0f37cf56dd,place,35221,1417876,54,-1.305,-99.155,-0.162,,,"step D: C with Kogge-Stone in the CORDIC and the accumulator, 618,494 um2; the CORDIC's placement worse; not taken"
+area-nf-sklansky,2026-12-24,7304de9+,0f37cf56dd,place,33696,1394900,54,-0.642,-27.016,-0.180,,,"step E: C with Sklansky in the CORDIC and the accumulator, 604,884 um2; not taken"
+area-sklansky,2026-12-24,14f1bd6,0f37cf56dd,place,38508,1416493,54,-0.239,-1.965,-0.174,,,"step F, taken: B with Sklansky in the CORDIC and the accumulator, 631,557 um2, die 2304.48 x 1164.24 um"
+channel-gated-feed,2026-12-24,a6fc3b1+,0f37cf56dd,cts,38508,,54,-0.383,-1.626,0.060,,,"channel end buffers on the moment unit's gated clock as well: the tree builder lifted the free tree to 3.0 to 3.4 ns (skew 0.499 ns after balance), stopped; gated registers moved out of the channel instead"
+area-first-route,2026-12-24,14f1bd6+,0f37cf56dd,route,38508,,54,0.078,,0.050,0,0,"first route of step F with channel feed on clk only: ECO repaired -0.451 to +0.078 ns but left a resized memory-input driver's net unrouted; u_moment spread 0.286 ns from 24 gated registers in the channel, insertion 2.563 ns"
+area-mask-span,2026-12-24,a1903ca,a8e5b0d18c,cts,38619,,54,-0.684,-3.180,0.060,,,"step G: accumulator mask copies at 10 bits (sink count 32 to 20), 642,836 um2; placement -0.718 ns and after the tree -0.684 ns in the lag unit's gate sum (two Brent-Kung adders in series); stopped"

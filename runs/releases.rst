@@ -1,0 +1,77 @@
+Releases
+========
+
+The narratives of the earlier releases, as the README gave them when each was handed. A release can be rebuilt from its
+own commit: clone the repository, check out the commit, point ``build/`` at an empty folder outside the checkout, and run
+``make release``. The installed tools and the PDK must be the versions named in the run table's stage logs.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit **ea870d4**. It was built in a fresh clone of that commit with an empty build folder (a link to
+a folder outside the checkout) by one command, ``make release SIGNOFF_JOBS=10``, which exited 0 after 5,655 s (the
+project's CI ran beside it for its first 11 minutes). In that order:
+
+* every flow stage from synthesis to GDS (39 minutes; detailed route 1,004 s), with the project's own scripts on the
+  result (``make routed-checks``: SRAM skew, register sinks 22 at most, unit paths, floorplan and scan targets, scan
+  shift and the four-state run) and the views (``make views``, ``check_views`` passed);
+* ``signoff run signoff/arcus_spp.toml`` in full with ``--record`` (folder ``build/signoff-full``): **SIGNOFF PASS, 30
+  checks** (not applicable: frozen, levels, faults, and record while recording; DRC 1,845 s, 31 minutes in all). The
+  figures it wrote to ``runs/signoff.csv`` and the table ``runs/stage_slack.rst`` equal the committed ones byte for byte,
+  so the clone's work tree stayed clean;
+* ``make signoff-checks`` on that extraction: unit paths (spread 1.164 ns), SRAM skew (0.218 ns), clock tree (every
+  unit within 0.25 ns, ``u_accum`` 0.235 ns; ``clk`` skew 0.309 ns, insertion 2.498 ns) and the slack table: **PASS**;
+* ``signoff run signoff/arcus_spp.toml --release`` (folder ``build/signoff-release``): **SIGNOFF PASS, 31 checks
+  passed** (not applicable: frozen, levels, faults), with lock, rebuilt (the committed LEF and three models equal the
+  rebuilt ones) and record (18 of 18 figures within bounds of ``runs/signoff.csv``). Excerpt in
+  ``runs/release_1_1_excerpt.txt``.
+
+The release's final DEF and netlist are byte-equal to those of run ``unit-balance`` (built in the main checkout from
+the same stage inputs), so the figures in the targets table hold for both: setup +0.074 ns (func slow), hold
++0.051 ns (fast), TNS 0; DRC 0 over 862 rules, LVS clean, 0 router and antenna violations; IR 0.044% (0.531 mV);
+58.95 mW; die 2,977,539 um2; latency 27 cycles; 62,661 placed cells; ``clk`` skew 0.309 ns and insertion 2.256 ns
+mean, 2.498 ns latest at slow. CI on a fresh clone of ea870d4 with an empty HOME: 8 passed, 0 failed, 660 s.
+
+Views, written by ``make views`` into ``build/flow/views/`` and, for the first four, committed in ``views/`` (renewed at
+1a15b7c from the unit-balanced database): ``arcus_spp.lef``, ``arcus_spp_slow.lib``, ``arcus_spp_typ.lib``,
+``arcus_spp_fast.lib``, ``arcus_spp.gds``, ``arcus_spp.v``, ``arcus_spp_pg.v``, SPEF at each corner, and the SDC of ``func``
+and ``shift``. The integration notes list them.
+
+Closed in this release: the clock skew within ``u_accum`` (0.264 ns in release 1.0, 0.235 ns now), the build at one
+commit, and the release-bar run after the recording run. Open: nothing; the known weaknesses are listed below.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit **bfa813b**. It was built in a fresh clone with an empty build folder (a link to a folder
+outside the checkout, as for every build). ``make views`` ran synthesis, floorplan, grid and placement at commit
+ce6a309; the clone was then moved to bfa813b, which differs from ce6a309 in ``flow/clock_balance.tcl`` and
+``signoff/pending`` only, so those four stages' inputs were unchanged and make kept them, and ``make views`` built every
+later stage (tree, global route, detailed route, ECO, finish, GDS) and the views at bfa813b. Then, at bfa813b:
+
+* ``signoff run signoff/arcus_spp.toml --release`` (``-j 7``, folder ``build/signoff-release``): **SIGNOFF PASS, 31 checks
+  passed**, not applicable frozen, levels and faults; lock passed against the locked limits; the committed views
+  equal the rebuilt ones; the record matched ``runs/signoff.csv``. Excerpt in ``runs/release_1_0_excerpt.txt``.
+* ``make signoff`` (``SIGNOFF_JOBS=8``): routed checks PASS, views and ``check_views`` PASS, then ``signoff run`` in full with
+  ``--record`` and ``make signoff-checks``. The two ran side by side. The recording run read SIGNOFF PASS, 30 checks (record not applicable
+  while recording; DRC 3,214 s, whole run 66 minutes), and the figures it wrote to ``runs/signoff.csv`` and
+  ``runs/stage_slack.rst`` equal the committed ones. ``make signoff-checks`` passed unit paths (spread 1.163 ns), SRAM
+  skew and the slack table, and failed the clock tree only on ``u_accum`` (0.264 ns), so ``make signoff`` exited 2.
+
+Figures of the release: setup +0.075 ns (func slow), hold +0.052 ns (fast), TNS 0; DRC 0 over 862 rules, LVS clean,
+0 router and antenna violations; IR 0.044% (0.532 mV); 59.10 mW; die 2,977,539 um2; latency 27 cycles; 62,661 placed
+cells; ``clk`` skew 0.310 ns and insertion 2.255 ns mean at slow (sign-off's figures). The final DEF and netlist are
+byte-equal to run ``balanced-tree``'s, which shows the flow repeats exactly at 8 threads.
+
+Views, written by ``make views`` into ``build/flow/views/`` and, for the first four, committed in ``views/``:
+``arcus_spp.lef``, ``arcus_spp_slow.lib``, ``arcus_spp_typ.lib``, ``arcus_spp_fast.lib``, ``arcus_spp.gds``, ``arcus_spp.v``,
+``arcus_spp_pg.v``, SPEF at each corner, and the SDC of ``func`` and ``shift``. The integration notes list them.
+
+``make release`` runs ``make signoff`` and then the release-bar run in that order from one checkout; it was added at
+ce6a309 and first ran whole for release 1.1.
+
+Open in this release: the clock skew within ``u_accum`` (0.264 ns against 0.25 ns), listed in ``signoff/pending``, so
+the make target ``signoff`` exits with a failure from ``make signoff-checks`` although sign-off itself passes.
+
+
+Release 1.1's table of targets against its figures stands in the README at commit ea870d4.
