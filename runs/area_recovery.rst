@@ -61,7 +61,7 @@ D      C, Kogge-Stone in the CORDIC and the accumulator     618,494     35,221  
 E      C, Sklansky in the CORDIC and the accumulator        604,884     33,696  2,631,932    -0.642      405
 F      B, Sklansky in the CORDIC and the accumulator        631,557     38,508  2,682,968    -0.239      338
 G      F, with the accumulator's mask copies derived again  642,836     38,619  2,704,574    -0.718      -
-H      G, Sklansky in the lag and moment units too          643,437     39,202  2,705,695    -           -
+H      G, Sklansky in the lag and moment units too          643,437     39,202  2,705,695    -0.227      -
 =====  ===================================================  ==========  ======  ===========  ==========  =========
 
 The estimate is OpenSTA's vectorless power at placement (typical corner, 0.1 toggle rate at the inputs). It only
@@ -118,7 +118,7 @@ die at 53%                      2,977,539 um2       2,705,695 um2       2,750,00
 final cell area before fill     880,717 um2         not measured        748,600
 ==============================  ==================  ==================  ==========
 
-Not done: step H was started through the flow at the end of this session and has no placement, routing or sign-off
+Not done: step H reached placement (-0.227 ns) at the end of this session and has no tree, routing or sign-off
 figure yet, so the saving on the final database, the slack, the clock targets and the power of release 2.0 are not
 measured. The closest routed figures are those of run `area-first-route` (step F): ECO setup +0.078 ns, hold
 +0.050 ns, with the moment unit's clock spread at 0.286 ns and insertion 2.563 ns from 24 gated registers in the
