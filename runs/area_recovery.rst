@@ -118,7 +118,8 @@ die at 53%                      2,977,539 um2       2,705,695 um2       2,750,00
 final cell area before fill     880,717 um2         not measured        748,600
 ==============================  ==================  ==================  ==========
 
-Not done: step H reached placement (-0.227 ns) at the end of this session and has no tree, routing or sign-off
+Not done: step H reached the tree stage at the end of this session (setup -0.042 ns and hold +0.062 ns after its
+repair on estimated wires, 18 gated registers moved out of the channel, skew 0.230 ns placed) and has no routing or sign-off
 figure yet, so the saving on the final database, the slack, the clock targets and the power of release 2.0 are not
 measured. The closest routed figures are those of run `area-first-route` (step F): ECO setup +0.078 ns, hold
 +0.050 ns, with the moment unit's clock spread at 0.286 ns and insertion 2.563 ns from 24 gated registers in the

@@ -20,4 +20,4 @@ area-sklansky,2026-12-24,14f1bd6,0f37cf56dd,place,38508,1416493,54,-0.239,-1.965
 channel-gated-feed,2026-12-24,a6fc3b1+,0f37cf56dd,cts,38508,,54,-0.383,-1.626,0.060,,,"channel end buffers on the moment unit's gated clock as well: the tree builder lifted the free tree to 3.0 to 3.4 ns (skew 0.499 ns after balance), stopped; gated registers moved out of the channel instead"
 area-first-route,2026-12-24,14f1bd6+,0f37cf56dd,route,38508,,54,0.078,,0.050,0,0,"first route of step F with channel feed on clk only: ECO repaired -0.451 to +0.078 ns but left a resized memory-input driver's net unrouted; u_moment spread 0.286 ns from 24 gated registers in the channel, insertion 2.563 ns"
 area-mask-span,2026-12-24,a1903ca,a8e5b0d18c,cts,38619,,54,-0.684,-3.180,0.060,,,"step G: accumulator mask copies at 10 bits (sink count 32 to 20), 642,836 um2; placement -0.718 ns and after the tree -0.684 ns in the lag unit's gate sum (two Brent-Kung adders in series); stopped"
-area-sklansky-lag-moment,2026-12-24,6719598,d3301668e8,place,39202,1427194,54,-0.227,-1.918,-0.183,,,"step H: Sklansky in the lag and moment units too, two load strobe copies; 643,437 um2; placement within 3% of the period; the tree stage and later not run in this session"
+area-sklansky-lag-moment,2026-12-24,6719598,d3301668e8,place,39202,1427194,54,-0.227,-1.918,-0.183,,,"step H: Sklansky in the lag and moment units too, two load strobe copies; 643,437 um2; placement within 3% of the period; after the tree and its repair setup -0.042 ns, hold +0.062 ns (fast), skew 0.230 ns placed; global route and later not finished in this session"

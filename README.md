@@ -31,10 +31,10 @@ on a 2.0 database). The steps and figures are in the run record "Area recovery".
 | cell area at synthesis | at most 667,500 um2 (release 1.1 less 15%) | 643,437 um2 (`flow/synth.tcl`, this commit) |
 | die at 53% starting utilization | about 2.75 mm2 | 2,705,695 um2 (2316.48 x 1168.02 um, floorplan of this commit) |
 | cell area on the final database before fill | at most 748,600 um2 | not measured |
-| setup at 8.51 ns (slow, 5% OCV, 3% uncertainty), hold at fast | 0 ns | routed: not measured; placement -0.227 ns setup with ideal clocks (run `area-sklansky-lag-moment`) |
+| setup at 8.51 ns (slow, 5% OCV, 3% uncertainty), hold at fast | 0 ns | routed: not measured; -0.227 ns at placement with ideal clocks, -0.042 ns and hold +0.062 ns after the tree and its repair (run `area-sklansky-lag-moment`, estimated wires) |
 | register sinks | at most 24 | 24 on the synthesized netlist (`u_lag.lookup_copy_q[0]`) |
 | bench, coverage, mutants under sign-off | pass | PASS (lock, design, bench 15 of 15, coverage, mutants), this commit |
-| CI (`bash .ci/run`) | about 20 minutes | 8 passed, 0 failed, 657 s with an empty HOME, fresh clone of a1903ca |
+| CI (`bash .ci/run`) | about 20 minutes | 8 passed, 0 failed, 512 s with an empty HOME, fresh clone of 99a8a74 |
 | DRC, LVS, IR, clock targets, SRAM skew, unit spread, power | as release 1.1 | not measured |
 
 The per-stage slack table is `runs/stage_slack.rst`, the sign-off figures `runs/signoff.csv`, and the area by unit
