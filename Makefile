@@ -79,10 +79,14 @@ SINK_COUNT = $(PYTHON) scripts/sink_count.py $(foreach lib,$(SLOW_LIBERTY),--lib
 CHECK_DESIGN = $(OPENROAD_RUN) scripts/check_design.tcl
 CHECK_FLOORPLAN = $(OPENROAD_PYTHON) scripts/check_floorplan.py --synth-report $(FLOW)/reports/synth_cells.txt
 
+# The synthesized netlist has no scan yet. Stitching gives every register but a chain's last one more sink (the next
+# flop's scan input), so the synthesized netlist is held one under the routed limit of 24.
+SYNTH_SINK_LIMIT := 23
+
 # Every check runs, and the target fails if any of them failed.
 flow-ci: $(FLOW)/global.odb
 	@status=0; \
-	$(SINK_COUNT) $(FLOW)/synth.v --report $(FLOW)/reports/sink_count.txt || status=1; \
+	$(SINK_COUNT) $(FLOW)/synth.v --limit $(SYNTH_SINK_LIMIT) --report $(FLOW)/reports/sink_count.txt || status=1; \
 	for mode in func shift; do \
 		CHECK_DB=$(FLOW)/global.odb CHECK_SDC=constraints/$$mode.sdc $(CHECK_DESIGN) > $(FLOW)/logs/check_$$mode.log 2>&1 || status=1; \
 		grep '^check_design:' $(FLOW)/logs/check_$$mode.log || status=1; \

@@ -229,7 +229,10 @@ CORDIC stages have about the same depth.
 
 Every register that steers a whole word (the sample and coefficient broadcast into the whitening multipliers, the
 serialized sample and previous-pulse bits in the lag unit, the CORDIC direction bits, the bank select and the pipeline
-tags) is replicated, with a keep attribute, so that no copy has more than 24 sinks.
+tags) is replicated, with a keep attribute, so that no copy has more than 24 sinks after routing. The synthesized
+netlist is held to 23, since scan stitching gives every register but a chain's last the next flop's scan input as one
+more sink. The lag unit's lookup strobe has four copies: one for each accumulator macro's address register and one
+for the gate tags.
 
 Memories
 --------

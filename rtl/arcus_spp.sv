@@ -248,7 +248,7 @@ module arcus_spp #(
   );
 
   // LAG PRODUCTS
-  logic [2:0]             lookup;
+  logic [3:0]             lookup;
   logic [8:0]             lag_gate;
   logic                   lag_first_pulse;
   logic                   lag_last_pulse;

@@ -6,7 +6,7 @@ module spp_accum #(
   input  logic                     rst_n,
 
   // LOOKUP, CYCLE 4 + K
-  input  logic [2:0]               lookup,          // one copy per macro
+  input  logic [3:0]               lookup,          // one copy per macro, copy 3 for the gate tags
   input  logic [8:0]               gate,
   input  logic                     first_pulse,
   input  logic                     last_pulse,
@@ -72,7 +72,7 @@ module spp_accum #(
       last_pulse_q  <= 1'b0;
       interval_q    <= 1'b0;
       bank_q        <= 1'b0;
-    end else if (lookup[0]) begin
+    end else if (lookup[3]) begin
       first_pulse_q <= first_pulse;
       last_pulse_q  <= last_pulse;
       interval_q    <= interval;

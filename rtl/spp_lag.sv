@@ -20,7 +20,7 @@ module spp_lag #(
   input  logic [K-1:0][15:0]          previous_q,
 
   // ACCUMULATOR LOOKUP, CYCLE 4 + K
-  output logic [2:0]                  lookup_q,         // one copy per accumulator macro
+  output logic [3:0]                  lookup_q,         // one copy per accumulator macro, one for the tags
   output logic [8:0]                  gate_q,
   output logic                        first_pulse_q,
   output logic                        last_pulse_q,
@@ -85,10 +85,12 @@ module spp_lag #(
     end
   end
 
-  // The accumulator's lookup strobe is a further copy of the last row, one for each macro's address register.
-  (* keep *) logic [2:0] lookup_copy_q;
+  // The accumulator's lookup strobe is a further copy of the last row, one for each macro's address register and one
+  // for the gate tags. With the tags on the first macro's copy, area mapping gave that copy 24 sinks, and the scan
+  // chain's next flop made 25 on the routed netlist.
+  (* keep *) logic [3:0] lookup_copy_q;
 
-  for (genvar c = 0; c < 3; c++) begin : g_lookup
+  for (genvar c = 0; c < 4; c++) begin : g_lookup
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lookup_copy_q[c] <= 1'b0;
