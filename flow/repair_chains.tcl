@@ -1,7 +1,9 @@
 # REBUFFER CHAINS
 # repair_timing can string rebuffer cells in series on a path that it then fails to mend. On one CORDIC path it left
 # 23 of them and missed by 0.36 ns, and the path had 0.12 ns to spare once they were taken out. So after a setup
-# repair, every chain of three or more is removed and the repair runs once more.
+# repair, every chain of three or more is removed and the repair runs again, for at most two rounds. The last step is
+# always a repair: one global route that ended on a removal of 12 cells, with only hold repair after it, finished at
+# -0.341 ns where its setup repair had reached -0.082 ns.
 proc rebuffer_next {inst} {
     set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
@@ -49,8 +51,7 @@ proc remove_rebuffer_chains {parasitics} {
 
 proc repair_setup {parasitics args} {
     repair_timing -setup {*}$args
-    if {[remove_rebuffer_chains $parasitics]} {
+    for {set round 1} {$round <= 2 && [remove_rebuffer_chains $parasitics]} {incr round} {
         repair_timing -setup {*}$args
-        remove_rebuffer_chains $parasitics
     }
 }
