@@ -306,3 +306,121 @@ proc unit_clock_balance {clock units target margin} {
     puts "unit clock balance: $changes leaf cells changed"
     return $changes
 }
+
+# INSERTION TRIM ON ROUTED WIRES
+# The specification allows 2.5 ns of insertion delay from the clock pin to any register at slow. The tree is built on
+# estimated wires, and a routed branch can end later than the estimate: the tree builder drove some leaves from
+# branch buffers 670 to 820 um away, and their registers came to 2.516 ns. Here, while the latest register lies over
+# the limit less a margin, each tree buffer on its clock path, from its leaf up to the clock pin or a clock gate, is
+# tried as each of the tree's buffer sizes, and the trial that brings the clock's latest register earliest is kept. A
+# trial may stand only if it brings that register 2 ps earlier or more, no register comes earlier than the clock's
+# earliest at the start (so the skew does not grow), every unit's spread stays within the limit or within its own
+# spread before the trial, no register clock slew exceeds the worst at the start, and no memory's clock pin moves by
+# more than 5 ps (the read registers are held to their memory's clock). The arrivals are read on the routed parasitics
+# without derate, as for the unit balance.
+set ::insertion_trim_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+
+proc insertion_trim_path {pin} {
+    set path {}
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell ref_name] ni $::insertion_trim_cells && ![string match sg13g2_buf_* [get_property $cell ref_name]]} break
+        lappend path [get_name $cell]
+        set pin [get_pins -quiet [get_name $cell]/A]
+        if {![llength $pin]} break
+    }
+    return $path
+}
+
+proc insertion_trim_state {pins unit_of units} {
+    lassign [unit_balance_read $pins $unit_of] arrival earliest latest
+    set times [dict values $arrival]
+    set latest_pin ""
+    set high ""
+    dict for {name time} $arrival {
+        if {$high eq "" || $time > $high} {
+            set high $time
+            set latest_pin $name
+        }
+    }
+    set spreads [dict create]
+    foreach unit [dict keys $latest] {
+        dict set spreads $unit [expr {[dict get $latest $unit] - [dict get $earliest $unit]}]
+    }
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {unit_balance_slew $pin}]]
+    set memories [lmap pin $::insertion_trim_memory_pins {unit_balance_arrival $pin}]
+    list $high [tcl::mathfunc::min {*}$times] $latest_pin $spreads $slew $memories
+}
+
+proc clock_insertion_trim {clock units limit margin spread_limit} {
+    set ceiling [expr {$limit - $margin}]
+    set derates [unit_balance_derates]
+    unset_timing_derate
+    sta::worst_slack -max
+    set pins [unit_balance_register_pins $clock]
+    set unit_of [dict create]
+    foreach pin $pins {
+        dict set unit_of [get_full_name $pin] [unit_balance_unit $pin $units]
+    }
+    set ::insertion_trim_memory_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend ::insertion_trim_memory_pins [get_pins [$inst getName]/A_CLK]
+        }
+    }
+    if {[llength $::insertion_trim_memory_pins] != 5} {
+        error "insertion trim: [llength $::insertion_trim_memory_pins] memory clock pins found, 5 expected"
+    }
+    lassign [insertion_trim_state $pins $unit_of $units] high low latest_pin spreads slew_bound memories
+    set floor $low
+    puts [format "insertion trim: %s latest %.3f ns at %s, earliest %.3f ns, ceiling %.3f ns" $clock $high $latest_pin $low $ceiling]
+    set changes 0
+    for {set round 1} {$round <= 12 && $high > $ceiling} {incr round} {
+        set best ""
+        foreach buffer [insertion_trim_path [get_pins $latest_pin]] {
+            set cell [get_cells $buffer]
+            set master [get_property $cell ref_name]
+            foreach candidate $::insertion_trim_cells {
+                if {$candidate eq $master} continue
+                replace_cell $cell [lindex [get_lib_cells $candidate] 0]
+                lassign [insertion_trim_state $pins $unit_of $units] trial_high trial_low trial_pin trial_spreads trial_slew \
+                    trial_memories
+                replace_cell $cell [lindex [get_lib_cells $master] 0]
+                set fits [expr {$trial_high <= $high - 0.002 && $trial_low >= $floor - 0.0001 && $trial_slew <= $slew_bound + 0.0001}]
+                foreach before $memories after $trial_memories {
+                    if {abs($after - $before) > 0.005} {
+                        set fits 0
+                    }
+                }
+                dict for {unit spread} $trial_spreads {
+                    if {$spread > $spread_limit + 0.0001 && $spread > [dict get $spreads $unit] + 0.0001} {
+                        set fits 0
+                    }
+                }
+                if {$fits && ($best eq "" || $trial_high < [lindex $best 2])} {
+                    set best [list $buffer $candidate $trial_high $master]
+                }
+            }
+        }
+        sta::worst_slack -max
+        if {$best eq ""} {
+            puts [format "insertion trim: round %d, no buffer on the path of %s brings it earlier within the bounds" $round $latest_pin]
+            break
+        }
+        lassign $best buffer candidate trial_high master
+        replace_cell [get_cells $buffer] [lindex [get_lib_cells $candidate] 0]
+        incr changes
+        lassign [insertion_trim_state $pins $unit_of $units] high low latest_pin spreads slew memories
+        puts [format "insertion trim: round %d, %s %s -> %s, latest %.3f ns at %s, earliest %.3f ns" $round $buffer $master \
+            $candidate $high $latest_pin $low]
+    }
+    foreach line $derates {
+        eval $line
+    }
+    sta::worst_slack -max
+    puts [format "insertion trim: %d tree buffers changed, latest %.3f ns, %s" $changes $high \
+        [expr {$high > $ceiling ? "over the ceiling" : "within the ceiling"}]]
+    return $changes
+}

@@ -44,6 +44,12 @@ global_route -start_incremental
 unit_clock_balance clk {u_aligner u_whiten u_lag u_accum u_moment u_config_sync u_prev_buffer} 0.25 0.02
 puts [format "eco: after the unit clock balance, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 
+# INSERTION TRIM
+# The latest register is held to the specification's 2.5 ns of insertion delay at slow, with 0.03 ns in hand, by
+# resizing tree buffers on its clock path; each unit's spread stays within 0.23 ns or its own.
+clock_insertion_trim clk {u_aligner u_whiten u_lag u_accum u_moment u_config_sync u_prev_buffer} 2.5 0.03 0.23
+puts [format "eco: after the insertion trim, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
+
 # MEMORY HOLD CELLS
 # The hold cells at the memory inputs were sized on estimated wires, one 0.66 ns cell a round, and they delay the
 # long write paths as much as the short ones. Where such a pin misses setup, each of its cells, from the pin back,
