@@ -48,10 +48,21 @@ $(FLOW)/route.odb: $(FLOW)/route.hash
 	$(call run_logged,$(OPENROAD_RUN) flow/route_detail.tcl,$(FLOW)/logs/route.log)
 	@grep -E 'DRT-0199|DRT-0198|violations' $(FLOW)/logs/route.log | tail -n 3
 # The ECO repairs the routed database on its own extraction, read at the sign-off corners' capacitance, and routes
-# again only the nets that it changed.
+# again only the nets that it changed. A pass that ends with status 3 has listed cells that legalization moved too far
+# in eco_keep.txt, and the next pass starts again from the routed database with them kept from the repair.
 $(FLOW)/eco.odb: $(FLOW)/eco.hash
 	$(call run_logged,$(OPENROAD_RUN) flow/eco_extract.tcl,$(FLOW)/logs/eco_extract.log)
-	$(call run_logged,$(OPENROAD_RUN) flow/eco.tcl,$(FLOW)/logs/eco.log)
+	@rm -f $(FLOW)/eco_keep.txt $(FLOW)/logs/eco_pass_*.log
+	@echo "$(OPENROAD_RUN) flow/eco.tcl -> $(FLOW)/logs/eco.log"
+	@start=$$(date +%s); git describe --always --dirty=+ 2>/dev/null > $(FLOW)/logs/eco.log.commit || true; \
+	for pass in 1 2 3 4 5 6 7 8; do \
+		status=0; $(OPENROAD_RUN) flow/eco.tcl > $(FLOW)/logs/eco_pass_$$pass.log 2>&1 || status=$$?; \
+		cp $(FLOW)/logs/eco_pass_$$pass.log $(FLOW)/logs/eco.log; \
+		grep '^eco:.*kept from the repair' $(FLOW)/logs/eco.log || true; \
+		if [ $$status -eq 0 ]; then echo "$$(( $$(date +%s) - start )) s" > $(FLOW)/logs/eco.log.seconds; break; fi; \
+		if [ $$status -ne 3 ] || [ $$pass -eq 8 ]; then tail -n 30 $(FLOW)/logs/eco.log; exit 1; fi; \
+		echo "eco: pass $$pass listed cells that legalization moved too far, running again"; \
+	done
 	@grep '^eco:' $(FLOW)/logs/eco.log
 $(FLOW)/final.odb: $(FLOW)/final.hash
 	$(call run_logged,$(OPENROAD_RUN) flow/finish.tcl,$(FLOW)/logs/final.log)

@@ -22,6 +22,12 @@
 # The cells that a leaf may take: the tree's buffers and smaller ones of their family. No delay cell is used in the tree.
 set ::unit_balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
+# A cell that the ECO keeps from repair (its displacement guard) is not resized here either.
+proc unit_balance_kept {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    expr {$inst ne "NULL" && [$inst isDoNotTouch]}
+}
+
 proc unit_balance_register_pins {clock} {
     set pins {}
     foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
@@ -233,6 +239,10 @@ proc unit_clock_balance {clock units target margin} {
                 }
                 foreach {leaf time} [lsort -stride 2 -index 1 -real {*}[expr {$direction eq "later" ? "" : "-decreasing"}] $leaves] {
                     set master [get_property [get_cells $leaf] ref_name]
+                    if {[unit_balance_kept $leaf]} {
+                        lappend done "$leaf $direction"
+                        continue
+                    }
                     set loads [unit_balance_loads $leaf $arrival]
                     if {![llength $loads]} {
                         lappend done "$leaf $direction"
@@ -312,9 +322,10 @@ proc unit_clock_balance {clock units target margin} {
 # estimated wires, and a routed branch can end later than the estimate: the tree builder drove some leaves from
 # branch buffers 670 to 820 um away, and their registers came to 2.516 ns. Here, while the latest register lies over
 # the limit less a margin, each tree buffer on its clock path, from its leaf up to the clock pin or a clock gate, is
-# tried as each of the tree's buffer sizes, and the trial that brings the clock's latest register earliest is kept. A
-# trial may stand only if it brings that register 2 ps earlier or more, no register comes earlier than the clock's
-# earliest at the start (so the skew does not grow), every unit's spread stays within the limit or within its own
+# tried as each of the tree's buffer sizes (a delay buffer of a latency chain also bypassed), and the trial that
+# brings the clock's latest register earliest is kept. A
+# trial may stand only if it brings that register 2 ps earlier or more, the clock's skew stays within 0.30 ns (the
+# specification's 0.35 ns less 0.05 ns) or within its own at the start, every unit's spread stays within the limit or within its own
 # spread before the trial, no register clock slew exceeds the worst at the start, and no memory's clock pin moves by
 # more than 5 ps (the read registers are held to their memory's clock). The arrivals are read on the routed parasitics
 # without derate, as for the unit balance.
@@ -332,6 +343,52 @@ proc insertion_trim_path {pin} {
         if {![llength $pin]} break
     }
     return $path
+}
+
+# A delay buffer of the tree builder's latency chains (delaybuf_*) that drives one tree buffer alone may also be
+# bypassed: its load then hangs on its input net, and the buffer is removed once the bypass is chosen.
+proc insertion_trim_chain_load {buffer} {
+    if {![string match delaybuf_* $buffer]} {
+        return ""
+    }
+    set inst [[ord::get_db_block] findInst $buffer]
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [lindex $loads 0]
+}
+
+# Puts a buffer on the path in a state: one of the tree's sizes, "bypass", or its own master, which also undoes a
+# bypass.
+proc insertion_trim_apply {buffer state} {
+    set inst [[ord::get_db_block] findInst $buffer]
+    if {[info exists ::insertion_trim_bypassed($buffer)]} {
+        lassign $::insertion_trim_bypassed($buffer) load net
+        $load disconnect
+        $load connect $net
+        unset ::insertion_trim_bypassed($buffer)
+    }
+    if {$state eq "bypass"} {
+        set load [insertion_trim_chain_load $buffer]
+        set output [[$inst findITerm X] getNet]
+        set ::insertion_trim_bypassed($buffer) [list $load $output]
+        $load disconnect
+        $load connect [[$inst findITerm A] getNet]
+    } elseif {[[$inst getMaster] getName] ne $state} {
+        replace_cell [get_cells $buffer] [lindex [get_lib_cells $state] 0]
+    }
+}
+
+proc insertion_trim_remove {buffer} {
+    set inst [[ord::get_db_block] findInst $buffer]
+    set output [lindex $::insertion_trim_bypassed($buffer) 1]
+    unset ::insertion_trim_bypassed($buffer)
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts "insertion trim: $buffer bypassed and removed"
 }
 
 proc insertion_trim_state {pins unit_of units} {
@@ -374,21 +431,28 @@ proc clock_insertion_trim {clock units limit margin spread_limit} {
         error "insertion trim: [llength $::insertion_trim_memory_pins] memory clock pins found, 5 expected"
     }
     lassign [insertion_trim_state $pins $unit_of $units] high low latest_pin spreads slew_bound memories
-    set floor $low
+    # The clock's skew may grow up to the specification's 0.35 ns less 0.05 ns, or stay as it is if it is larger.
+    set skew_bound [tcl::mathfunc::max 0.30 [expr {$high - $low}]]
     puts [format "insertion trim: %s latest %.3f ns at %s, earliest %.3f ns, ceiling %.3f ns" $clock $high $latest_pin $low $ceiling]
     set changes 0
     for {set round 1} {$round <= 12 && $high > $ceiling} {incr round} {
         set best ""
         foreach buffer [insertion_trim_path [get_pins $latest_pin]] {
+            if {[unit_balance_kept $buffer]} continue
             set cell [get_cells $buffer]
             set master [get_property $cell ref_name]
-            foreach candidate $::insertion_trim_cells {
+            set candidates $::insertion_trim_cells
+            if {[insertion_trim_chain_load $buffer] ne ""} {
+                lappend candidates bypass
+            }
+            foreach candidate $candidates {
                 if {$candidate eq $master} continue
-                replace_cell $cell [lindex [get_lib_cells $candidate] 0]
+                insertion_trim_apply $buffer $candidate
                 lassign [insertion_trim_state $pins $unit_of $units] trial_high trial_low trial_pin trial_spreads trial_slew \
                     trial_memories
-                replace_cell $cell [lindex [get_lib_cells $master] 0]
-                set fits [expr {$trial_high <= $high - 0.002 && $trial_low >= $floor - 0.0001 && $trial_slew <= $slew_bound + 0.0001}]
+                insertion_trim_apply $buffer $master
+                set fits [expr {$trial_high <= $high - 0.002 && $trial_high - $trial_low <= $skew_bound + 0.0001
+                    && $trial_slew <= $slew_bound + 0.0001}]
                 foreach before $memories after $trial_memories {
                     if {abs($after - $before) > 0.005} {
                         set fits 0
@@ -410,7 +474,10 @@ proc clock_insertion_trim {clock units limit margin spread_limit} {
             break
         }
         lassign $best buffer candidate trial_high master
-        replace_cell [get_cells $buffer] [lindex [get_lib_cells $candidate] 0]
+        insertion_trim_apply $buffer $candidate
+        if {$candidate eq "bypass"} {
+            insertion_trim_remove $buffer
+        }
         incr changes
         lassign [insertion_trim_state $pins $unit_of $units] high low latest_pin spreads slew memories
         puts [format "insertion trim: round %d, %s %s -> %s, latest %.3f ns at %s, earliest %.3f ns" $round $buffer $master \

@@ -38,6 +38,27 @@ foreach inst [$block getInsts] {
 # Started later, a net whose driver the slew repair had resized was left without guides and unrouted.
 global_route -start_incremental
 
+# KEPT CELLS
+# From the displacement guard of an earlier pass (below).
+set keep_file $build/eco_keep.txt
+set kept_objects {}
+if {[file exists $keep_file]} {
+    set handle [open $keep_file]
+    foreach line [split [string trim [read $handle]] \n] {
+        if {![regexp {^cell (\S+)$} $line -> name]} {
+            error "eco: [file tail $keep_file] has an unread line: $line"
+        }
+        set object [$block findInst $name]
+        if {$object eq "NULL"} {
+            error "eco: [file tail $keep_file] names cell $name, which the routed database does not hold"
+        }
+        $object setDoNotTouch 1
+        lappend kept_objects $object
+    }
+    close $handle
+}
+puts "eco: [llength $kept_objects] cells kept from the repair"
+
 # UNIT CLOCK BALANCE
 # Within each unit the registers' clock arrivals are held to the specification's 0.25 ns at slow, here with 0.02 ns in
 # hand for the difference between this extraction and sign-off's, before timing is repaired on the new arrivals.
@@ -49,6 +70,44 @@ puts [format "eco: after the unit clock balance, setup %.3f ns, hold %.3f ns" [s
 # resizing tree buffers on its clock path; each unit's spread stays within 0.23 ns or its own.
 clock_insertion_trim clk {u_aligner u_whiten u_lag u_accum u_moment u_config_sync u_prev_buffer} 2.5 0.03 0.23
 puts [format "eco: after the insertion trim, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
+
+# MEMORY CLOCK ON ROUTED WIRES
+# The tree stage leads each memory's clock by 0 to 0.2 ns on estimated wires (flow/memory_clock.tcl). Routing can
+# leave every read register before A_CLK: on one database u_acc_long's read registers lay 0.295 to 0.127 ns before
+# it, against the 0.3 ns allowed. Where the latest read register lies before A_CLK and the earliest more than 0.2 ns
+# before it, the pin moves one buffer up its branch, on the routed parasitics of the rest. (The tree stage's own step,
+# advance_memory_clock, estimates every net again from placement, which would drop the routed parasitics here.)
+proc eco_advance_memory_clock {memory} {
+    set block [ord::get_db_block]
+    set pin [[$block findInst $memory] findITerm A_CLK]
+    set net [$pin getNet]
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || ![string match sg13g2_buf_* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+        return 0
+    }
+    set upstream [[[[lindex $drivers 0] getInst] findITerm A] getNet]
+    if {$upstream eq "NULL" || [llength [$upstream getITerms]] > 8} {
+        return 0
+    }
+    set buffer [[lindex $drivers 0] getInst]
+    $pin disconnect
+    $pin connect $upstream
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    return 1
+}
+foreach memory [memories] {
+    set offsets [read_register_offsets $memory slow]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    set latest [tcl::mathfunc::max {*}$offsets]
+    if {$latest < 0 && $earliest < -0.2 && [eco_advance_memory_clock $memory]} {
+        set offsets [read_register_offsets $memory slow]
+        puts [format "eco: %s clock moved up one buffer, read registers %.3f to %.3f ns after A_CLK, were %.3f to %.3f ns" \
+            $memory [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $earliest $latest]
+    }
+}
 
 # MEMORY HOLD CELLS
 # The hold cells at the memory inputs were sized on estimated wires, one 0.66 ns cell a round, and they delay the
@@ -138,6 +197,7 @@ foreach inst [$block getInsts] {
         set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
         if {![llength $driver]} continue
         set cell [get_cells -of_objects $driver]
+        if {[[$block findInst [get_name $cell]] isDoNotTouch]} continue
         while {[pin_slew $pin] > 0.5 && [regexp {^(sg13g2_.*_)(\d+)$} [get_property $cell ref_name] -> family size]} {
             set larger [lsort -integer [lmap lib_cell [get_lib_cells -quiet ${family}*] {
                 set name [get_name $lib_cell]
@@ -153,11 +213,25 @@ foreach inst [$block getInsts] {
 puts [format "eco: after the slew repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 
 # REPAIR
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
+# The repair can stop where a net's global route does not reach every pin (RSZ-0074), when it builds a buffer tree
+# from that route. It then runs again without buffering.
+proc eco_repair {args} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {RSZ-0074[^\n]* net '([^']+)'} $output -> net]} {
+            error $message
+        }
+        puts "eco: the repair stopped on net $net (RSZ-0074), run again without buffering"
+        repair_timing {*}$args -skip_buffering
+    }
+}
+eco_repair -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
 repair_memory_hold_small $eco_hold_margin $delay_cells
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
+eco_repair -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
 repair_memory_hold_small $eco_hold_margin $delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -max_buffer_percent 2
+eco_repair -hold -hold_margin $eco_hold_margin -allow_setup_violations -max_buffer_percent 2
 puts [format "eco: repaired before legalization, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 report_checks -path_delay max -corner slow -group_path_count 3 -format end
 # The cells that keep their master are locked, so that legalization moves only the new and resized ones.
@@ -171,13 +245,60 @@ foreach inst [$block getInsts] {
 foreach inst $placed {
     $inst setPlacementStatus LOCKED
 }
+
+# DISPLACEMENT GUARD
+# Legalization can move a resized or new cell far from its place where the rows are full: in the channel between the
+# stacked lag banks it took a CORDIC input gate and a register 257 and 290 um, past a memory, and the routed paths
+# through them read -2.5 ns. A resized cell that legalization moves more than the bound is listed in eco_keep.txt and
+# the ECO stops; make then runs it again from the routed database, with the listed cells kept from the repair, so
+# that the repair mends those paths elsewhere. New cells (repair buffers, the memory hold cells at the memory pins)
+# that move that far are reported only.
+set eco_max_displacement 20.0
+proc eco_origin {inst} {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin]
+}
+set dbu [$block getDbUnitsPerMicron]
+set movable {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] isCore]} {
+        dict set movable [$inst getName] [eco_origin $inst]
+    }
+}
 detailed_placement
 foreach inst $placed {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
+set keep_lines {}
+dict for {name origin} $movable {
+    set inst [$block findInst $name]
+    lassign [eco_origin $inst] x y
+    set moved [expr {(abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])) / double($dbu)}]
+    if {$moved <= $eco_max_displacement} continue
+    set master [[$inst getMaster] getName]
+    if {[info exists before($name)]} {
+        puts [format "eco: %s moved %.1f um as %s (was %s), kept from the repair in the next pass" $name $moved $master \
+            [lindex $before($name) 0]]
+        lappend keep_lines "cell $name"
+    } else {
+        puts [format "eco: new cell %s (%s) moved %.1f um" $name $master $moved]
+    }
+}
+if {[llength $keep_lines]} {
+    set handle [open $keep_file a]
+    puts $handle [join $keep_lines \n]
+    close $handle
+    puts "eco: [llength $keep_lines] cells listed in [file tail $keep_file], run again"
+    exit 3
+}
 puts [format "eco: after repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
+
+# The kept cells are free again in the database that is written.
+foreach object $kept_objects {
+    $object setDoNotTouch 0
+}
 
 # REROUTE
 # A net whose pins changed or moved loses its wires and is routed again; every other wire stays.

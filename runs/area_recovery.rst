@@ -62,6 +62,7 @@ E      C, Sklansky in the CORDIC and the accumulator        604,884     33,696  
 F      B, Sklansky in the CORDIC and the accumulator        631,557     38,508  2,682,968    -0.239      338
 G      F, with the accumulator's mask copies derived again  642,836     38,619  2,704,574    -0.718      -
 H      G, Sklansky in the lag and moment units too          643,437     39,202  2,705,695    -0.227      -
+I      H, the lag unit's lookup strobe in four copies       639,948     39,144  2,698,967    -0.126      -
 =====  ===================================================  ==========  ======  ===========  ==========  =========
 
 The estimate is OpenSTA's vectorless power at placement (typical corner, 0.1 toggle rate at the inputs). It only
@@ -80,8 +81,8 @@ ranks the steps; the workload power at sign-off is given below.
       ...  rebuffer12936/X ... rebuffer12901/X   (23 cells, 2.6 ns)
 
   With the chain removed the same database read +0.115 ns. `flow/repair_chains.tcl` now removes every chain of three
-  or more rebuffer cells after each setup repair at the tree and global-route stages and repairs once more, so that
-  the repair only upsizes what needs it.
+  or more rebuffer cells after each setup repair at the tree and global-route stages and repairs again, for at most
+  two rounds and always ending on a repair, so that the repair only upsizes what needs it.
 
 Replicated registers
 --------------------
@@ -93,10 +94,20 @@ operand bits each) reached up to 32 sinks through buffers, and the sink count af
     sink_count: 3489 main-pipeline registers, largest 32 sinks at u_accum.keep_old_q[7]_reg, limit 24
     sink_count: FAIL (9 registers over the limit)
 
-We derived the span again. At 13 bits a copy the largest read 26, at 10 bits 20, so `MASK_SPAN` in
+The span was derived again. At 13 bits a copy the largest read 26, at 10 bits 20, so `MASK_SPAN` in
 `rtl/spp_accum.sv` is now 10 (18 more flops). No other copy changed: the largest elsewhere is 20 (`u_lag.y_q_q`).
 Copies with room to spare were left as they are, since the whitening and moment units' load and clear copies hold
 about 90 flops (5,700 um2, under 1% of the cell area) and the CORDIC's direction copies start its critical path.
+
+Step H was routed and signed off in full without recording (run `area-step-h-route`): every check passed but the
+record, which still held release 1.1's figures. The project's routed sink count then failed on one register::
+
+    sink_count: 3508 main-pipeline registers, largest 25 sinks at u_lag.lookup_copy_q[0]_reg, limit 24
+
+Its 24 loads at synthesis were the first accumulator macro's address and read registers and the four gate tags, and
+scan stitching added the next flop's scan input. Step I gives the gate tags a fourth copy of the strobe, and the
+synthesized netlist is now held to 23 sinks (`SYNTH_SINK_LIMIT` in the `Makefile`), one under the routed limit, since
+every register but a chain's last gets a scan link. The largest count at synthesis is 21.
 
 Resource sharing in the moment unit was not needed.
 
@@ -110,19 +121,21 @@ unit's load strobe reach 25 sinks from one copy (`u_whiten.vector_load_copy_q`).
 for the lag unit's tag registers and one for its serializer (largest sink count 24, `u_lag.lookup_copy_q[0]`).
 
 ==============================  ==================  ==================  ==========
-Figure                          Release 1.1         Step H              Target
+Figure                          Release 1.1         Step I              Target
 ==============================  ==================  ==================  ==========
-cell area at synthesis          785,346 um2         643,437 um2 (-18%)  667,500
-cells at synthesis              54,883              39,202              -
-die at 53%                      2,977,539 um2       2,705,695 um2       2,750,000
-final cell area before fill     880,717 um2         not measured        748,600
+cell area at synthesis          785,346 um2         639,948 um2 (-18%)  667,500
+cells at synthesis              54,883              39,144              -
+die at 53%                      2,977,539 um2       2,698,967 um2       2,750,000
+final cell area before fill     880,717 um2         741,008 um2 (-16%)  748,600
 ==============================  ==================  ==================  ==========
 
-Not done: step H reached the tree stage at the end of this session (setup -0.042 ns and hold +0.062 ns after its
-repair on estimated wires, 18 gated registers moved out of the channel, skew 0.230 ns placed) and has no routing or sign-off
-figure yet, so the saving on the final database, the slack, the clock targets and the power of release 2.0 are not
-measured. The closest routed figures are those of run `area-first-route` (step F): ECO setup +0.078 ns, hold
-+0.050 ns, with the moment unit's clock spread at 0.286 ns and insertion 2.563 ns from 24 gated registers in the
-channel, which the tree stage now moves out. The hierarchical report's stages within the CORDIC are one group, since
-its x, y and z registers are single arrays across all stages, and its figures are per module and not those of the
-flat netlist.
+The final figure is that of run ``area-eco-passes`` (``scripts/cell_area.tcl`` on its ``eco.odb``); step H's routed
+database read 743,378 um2 (run ``area-step-h-route``). Both meet the target, so the saving holds after repair.
+
+Not done: no step I database has passed sign-off yet. Step H's routed database passed every sign-off check but the
+record (setup +0.154 ns, hold +0.050 ns, 55.62 mW against release 1.1's 58.95 mW) and failed only the project's
+routed sink count, which step I mends. Step I's routing and the flow changes that it called for are in the run record
+"Routing the area-recovered netlist", whose last run still misses setup by 0.107 ns and hold by 0.032 ns at sign-off,
+so release 2.0's slack, clock targets and power are not yet measured on a releasable database. The hierarchical
+report's stages within the CORDIC are one group, since its x, y and z registers are single arrays across all stages,
+and its figures are per module and not those of the flat netlist.

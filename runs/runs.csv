@@ -21,3 +21,6 @@ channel-gated-feed,2026-12-24,a6fc3b1+,0f37cf56dd,cts,38508,,54,-0.383,-1.626,0.
 area-first-route,2026-12-24,14f1bd6+,0f37cf56dd,route,38508,,54,0.078,,0.050,0,0,"first route of step F with channel feed on clk only: ECO repaired -0.451 to +0.078 ns but left a resized memory-input driver's net unrouted; u_moment spread 0.286 ns from 24 gated registers in the channel, insertion 2.563 ns"
 area-mask-span,2026-12-24,a1903ca,a8e5b0d18c,cts,38619,,54,-0.684,-3.180,0.060,,,"step G: accumulator mask copies at 10 bits (sink count 32 to 20), 642,836 um2; placement -0.718 ns and after the tree -0.684 ns in the lag unit's gate sum (two Brent-Kung adders in series); stopped"
 area-sklansky-lag-moment,2026-12-24,6719598,d3301668e8,place,39202,1427194,54,-0.227,-1.918,-0.183,,,"step H: Sklansky in the lag and moment units too, two load strobe copies; 643,437 um2; placement within 3% of the period; after the tree and its repair setup -0.042 ns, hold +0.062 ns (fast), skew 0.230 ns placed; global route and later not finished in this session"
+area-step-h-route,2026-12-24,5cc2108,d3301668e8,route,39202,1493890,,0.154,0.000,0.050,0,0,"step H routed: ECO -0.024 to +0.153 ns, hold +0.051 ns, insertion 2.480 ns; final cell area before fill 743,378 um2 (scripts/cell_area.tcl); sign-off in full without --record: 30 checks pass, record fails on release 1.1's record, power 55.62 mW; routed sink count 25 at u_lag.lookup_copy_q[0] (its 24 loads and the next flop's scan input), so the lookup strobe got a fourth copy"
+area-lookup-copies,2026-12-24,0fea011+,6633aedd92,route,39144,1491513,54,0.106,,0.050,0,0,"step I: lookup strobe in four copies, 639,948 um2, outline 2310.72 x 1168.02 um, placement -0.126 ns; global route -0.341 ns after a chain removal with no repair after it; ECO -0.228 to +0.106 ns but the latest register at 2.516 ns over the 2.5 ns insertion limit (long leaf nets), and legalization moved two channel cells 257 and 290 um; not taken"
+area-eco-passes,2026-12-24,ac56360+,6633aedd92,route,39144,1491520,54,-0.107,,-0.032,0,0,"step I with the ECO in passes (displacement guard, RSZ-0074 retry without buffering), insertion trim within the skew bound (latest 2.460 ns on the ECO's parasitics) and u_acc_long's clock moved up one buffer; ECO read +0.108 / +0.059 ns but signoff --only slack read setup -0.107 ns (kept register u_accum.keep_old_q[6]) and hold -0.032 ns (u_acc_long A_DIN[63]); final cell area 741,008 um2; not taken"

@@ -17,28 +17,29 @@ and the two lag banks stacked on the south edge over the east-centre.
 ## Status
 
 **Release 1.1 (commit ea870d4, run `release-1.1`) is the signed-off release**, SIGNOFF PASS with nothing open; its
-narrative is in `runs/releases.rst`. **Release 2.0 is not built yet.** This commit recovers area at synthesis: 643,437
-um2 of cells against 785,346 (-18%, target -15%), 39,202 cells, and an outline of 2316.48 x 1168.02 um (2,705,695 um2
-against 2,977,539). It also holds the new clock structure (the lag banks' channel clocked from its open ends, no
-delay cell in the tree), the setup repair without rebuffer chains, an ECO fix for nets whose drivers were resized or
-whose pins were swapped, and views that the chip's timing tool reads alone (plain SDC, `shift` models, margins for
-the chip's derate). No run of this commit has reached routing or sign-off, so `make signoff` and `make release` have
-not run on it, and the committed `views/` are still release 1.1's (the rebuilt check fails until `make views-update`
-on a 2.0 database). The steps and figures are in the run record "Area recovery".
+narrative is in `runs/releases.rst`. **Release 2.0 is not built yet.** This commit recovers area at synthesis: 639,948
+um2 of cells against 785,346 (-18%, target -15%), 39,144 cells, and an outline of 2310.72 x 1168.02 um (2,698,967 um2
+against 2,977,539). On the final database before fill the cells hold 741,008 um2 against release 1.1's 880,717
+(-16%, target at most 748,600; run `area-eco-passes`). That run, with this commit's flow, does not sign off yet:
+`signoff run --only slack` reads setup -0.107 ns (three endpoints) and hold -0.032 ns (one memory input), so `make
+signoff` and `make release` have not run on this commit and the committed `views/` are still release 1.1's (the
+rebuilt check fails until `make views-update` on a signed-off 2.0 database). The previous netlist (step H, run
+`area-step-h-route`) passed every sign-off check but the record and failed only the routed sink count (25), which this
+commit mends. The steps are in the run records "Area recovery" and "Routing the area-recovered netlist".
 
 | Target | Required | This commit |
 |---|---|---|
-| cell area at synthesis | at most 667,500 um2 (release 1.1 less 15%) | 643,437 um2 (`flow/synth.tcl`, this commit) |
-| die at 53% starting utilization | about 2.75 mm2 | 2,705,695 um2 (2316.48 x 1168.02 um, floorplan of this commit) |
-| cell area on the final database before fill | at most 748,600 um2 | not measured |
-| setup at 8.51 ns (slow, 5% OCV, 3% uncertainty), hold at fast | 0 ns | routed: not measured; -0.227 ns at placement with ideal clocks, -0.042 ns and hold +0.062 ns after the tree and its repair (run `area-sklansky-lag-moment`, estimated wires) |
-| register sinks | at most 24 | 24 on the synthesized netlist (`u_lag.lookup_copy_q[0]`) |
-| bench, coverage, mutants under sign-off | pass | PASS (lock, design, bench 15 of 15, coverage, mutants), this commit |
-| CI (`bash .ci/run`) | about 20 minutes | 8 passed, 0 failed, 512 s with an empty HOME, fresh clone of 99a8a74 |
-| DRC, LVS, IR, clock targets, SRAM skew, unit spread, power | as release 1.1 | not measured |
+| cell area at synthesis | at most 667,500 um2 (release 1.1 less 15%) | 639,948 um2 (`flow/synth.tcl`, this commit) |
+| die at 53% starting utilization | about 2.75 mm2 | 2,698,967 um2 (2310.72 x 1168.02 um, floorplan of this commit) |
+| cell area on the final database before fill | at most 748,600 um2 | 741,008 um2 (run `area-eco-passes`) |
+| setup at 8.51 ns (slow, 5% OCV, 3% uncertainty), hold at fast | 0 ns | **missed**: setup -0.107 ns, hold -0.032 ns at sign-off (run `area-eco-passes`, `--only slack`) |
+| register sinks | at most 24 | 21 on the synthesized netlist (held to 23 for the scan link); 22 routed (`make routed-checks` on the ECO run before `area-eco-passes`, same placement) |
+| `clk` insertion delay | at most 2.5 ns | 2.460 ns on the ECO's parasitics (run `area-eco-passes`); not measured on sign-off's |
+| bench, coverage, mutants under sign-off | pass | PASS (lock, design, bench 15 of 15, coverage, mutants), commit 0fea011 |
+| CI (`bash .ci/run`) | about 20 minutes | CI_RESULT |
+| DRC, LVS, IR, clock targets, SRAM skew, unit spread, power | as release 1.1 | not measured on this commit; step H: all sign-off checks passed, 55.62 mW |
 
-The per-stage slack table is `runs/stage_slack.rst`, the sign-off figures `runs/signoff.csv`, and the area by unit
-and the steps that recovered it the run record "Area recovery" (`runs/area_recovery.rst`).
+The per-stage slack table is `runs/stage_slack.rst` and the sign-off figures `runs/signoff.csv` (both release 1.1's).
 
 ## Releases
 
@@ -46,7 +47,7 @@ and the steps that recovered it the run record "Area recovery" (`runs/area_recov
 |---|---|---|---|---|---|---|
 | 1.0 | bfa813b | `release-1.0` | SIGNOFF PASS, `u_accum` clock skew 0.264 ns open | 2,977,539 | 54,883 | 59.10 mW |
 | 1.1 | ea870d4 | `release-1.1` | SIGNOFF PASS, nothing open | 2,977,539 | 54,883 | 58.95 mW |
-| 2.0 | - | - | not built | 2,705,695 (planned) | 39,202 | not measured |
+| 2.0 | - | - | not built | 2,698,967 (planned) | 39,144 | not measured |
 
 Each release rebuilds from its own commit: clone, check out the commit, point `build/` at an empty folder outside the
 checkout and run `make release`. The narratives of 1.0 and 1.1 are in `runs/releases.rst`, and every run that decided
@@ -71,16 +72,19 @@ The folders are `rtl/`, `tb/` (locked), `model/`, `constraints/`, `flow/`, `scri
 
 ## Open items and known weaknesses
 
-- Release 2.0: the flow from the tree stage on, `make views-update`, `make signoff` and `make release` on this
-  commit, and the README figures from that run. The final cell area, slack, clock targets and power are open.
-- The moment unit's clock spread (0.286 ns) and insertion (2.563 ns) on the first routed 2.0 database (run
-  `area-first-route`) came from 24 gated registers placed in the lag banks' channel; the tree stage now moves them
-  out, which has not been through routing yet.
-- ABC's area mapping moves sink counts by several sinks between runs: the accumulator's mask copies and the lag
-  unit's load strobe had to be split again, and the largest count now stands at the limit of 24.
+- Release 2.0: setup (-0.107 ns) and hold (-0.032 ns) at sign-off on run `area-eco-passes`. The ECO times the nets
+  that it changes without wires until they are routed again, which made its own figures (+0.108 / +0.059 ns)
+  optimistic on a moved memory clock and on paths through cells that it kept from repair. Then `make views-update`,
+  `make signoff`, `make release` from a fresh clone, and the README and integration-note figures from that run.
+- The ECO's legalization moves upsized cells out of the full channel between the stacked lag banks (up to 290 um);
+  the ECO now runs in passes and keeps such cells from repair. The channel's density at placement is not yet limited.
+- Where its repair stops on a net whose global route misses a pin (RSZ-0074), the ECO repairs again without
+  buffering.
+- ABC's area mapping moves sink counts by several sinks between runs; the synthesized netlist is held to 23, one under
+  the routed limit, for the scan link.
 - The views check runs on the views' own extraction, not sign-off's, and the `func` models have no arc for the
   falling edge of `rst_n`. There is no `shift` model at the typical corner.
-- Two mutants survive the sign-off bench (numbers 8 and 106 of its draw); `make gating-rules` catches both on the
-  RTL (run record on the clock-gating rules).
+- Two mutants survive the sign-off bench (numbers 8 and 108 of its draw on this commit's RTL); `make gating-rules`
+  catches both on the RTL (run record on the clock-gating rules).
 - IR is static only, and the memories' write inputs carry delay cells at the pin for the macro's hold of up to
   1.05 ns.
