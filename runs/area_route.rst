@@ -65,7 +65,18 @@ database read the same hold miss (-0.038 ns) and +0.223 ns setup. The ECO times 
 wire until the net is routed again, so both of its figures on these paths were optimistic: the moved ``A_CLK`` pin
 hangs on a longer routed net than it was timed with, and the kept register's paths were timed on the estimate.
 
-Open, in order of cost: time the ECO's changed nets on estimated wires rather than none (the moved memory clock, the
-kept cells' nets), or give the ECO a second round on its own routed result; keep the channel between the stacked
-lag banks below full at placement, so that repair there does not need to move cells; then route, sign off and
-release. None of these has been run.
+A second ECO round, run by hand (run ``area-eco-second-round``): this commit's ``flow/eco_extract.tcl`` and
+``flow/eco.tcl`` on the first round's ``eco.odb`` as their routed input, in a build folder of its own, 7 threads, then
+``flow/finish.tcl``. Its extraction of the first round's result read setup -0.107 ns and hold -0.032 ns, the same as
+sign-off's, and the latest register at **2.504 ns**, so the first round's 2.460 ns had also been timed on unrouted
+changes and the insertion target is missed on the routed database too; the trim found no further move. In four passes
+(4, 6 and 4 cells listed) it repaired to +0.122 / +0.051 ns on its own figures; ``signoff run ... --only slack`` on
+the result then read hold **+0.041 ns** and setup **-0.044 ns** on one endpoint, again from
+``u_accum.keep_old_q[6]_reg``, which both rounds keep from repair because legalization moves it 249 um when upsized.
+The second round is not a flow stage; its figures show that one ECO round on unrouted changes is not enough here.
+
+Open, in order of cost: give the flow a second ECO round on its own routed result (run by hand above), with the
+insertion trim's changes timed on estimated wires; keep the channel between the stacked lag banks below full at
+placement, so that repair there (``u_accum.keep_old_q[6]``, the CORDIC's input gates) does not need to move cells,
+and bring the latest register under 2.5 ns on routed wires; then route, sign off and release. Of these only the
+second round has been tried, by hand.

@@ -24,3 +24,4 @@ area-sklansky-lag-moment,2026-12-24,6719598,d3301668e8,place,39202,1427194,54,-0
 area-step-h-route,2026-12-24,5cc2108,d3301668e8,route,39202,1493890,,0.154,0.000,0.050,0,0,"step H routed: ECO -0.024 to +0.153 ns, hold +0.051 ns, insertion 2.480 ns; final cell area before fill 743,378 um2 (scripts/cell_area.tcl); sign-off in full without --record: 30 checks pass, record fails on release 1.1's record, power 55.62 mW; routed sink count 25 at u_lag.lookup_copy_q[0] (its 24 loads and the next flop's scan input), so the lookup strobe got a fourth copy"
 area-lookup-copies,2026-12-24,0fea011+,6633aedd92,route,39144,1491513,54,0.106,,0.050,0,0,"step I: lookup strobe in four copies, 639,948 um2, outline 2310.72 x 1168.02 um, placement -0.126 ns; global route -0.341 ns after a chain removal with no repair after it; ECO -0.228 to +0.106 ns but the latest register at 2.516 ns over the 2.5 ns insertion limit (long leaf nets), and legalization moved two channel cells 257 and 290 um; not taken"
 area-eco-passes,2026-12-24,ac56360+,6633aedd92,route,39144,1491520,54,-0.107,,-0.032,0,0,"step I with the ECO in passes (displacement guard, RSZ-0074 retry without buffering), insertion trim within the skew bound (latest 2.460 ns on the ECO's parasitics) and u_acc_long's clock moved up one buffer; ECO read +0.108 / +0.059 ns but signoff --only slack read setup -0.107 ns (kept register u_accum.keep_old_q[6]) and hold -0.032 ns (u_acc_long A_DIN[63]); final cell area 741,008 um2; not taken"
+area-eco-second-round,2026-12-24,ad15cea,6633aedd92,route,39144,,54,-0.044,,0.041,0,,"by hand: eco_extract.tcl and eco.tcl of ad15cea on area-eco-passes' eco.odb (7 threads), then finish.tcl; its extraction of the input matched sign-off (-0.107 / -0.032 ns) and read the latest register at 2.504 ns; four passes; signoff --only slack: hold +0.041 ns, setup -0.044 ns on u_accum.keep_old_q[6]_reg (kept from repair); not a flow stage"

@@ -21,7 +21,8 @@ narrative is in `runs/releases.rst`. **Release 2.0 is not built yet.** This comm
 um2 of cells against 785,346 (-18%, target -15%), 39,144 cells, and an outline of 2310.72 x 1168.02 um (2,698,967 um2
 against 2,977,539). On the final database before fill the cells hold 741,008 um2 against release 1.1's 880,717
 (-16%, target at most 748,600; run `area-eco-passes`). That run, with this commit's flow, does not sign off yet:
-`signoff run --only slack` reads setup -0.107 ns (three endpoints) and hold -0.032 ns (one memory input), so `make
+`signoff run --only slack` reads setup -0.107 ns (three endpoints) and hold -0.032 ns (one memory input), and its latest register lies at
+2.504 ns against 2.5, so `make
 signoff` and `make release` have not run on this commit and the committed `views/` are still release 1.1's (the
 rebuilt check fails until `make views-update` on a signed-off 2.0 database). The previous netlist (step H, run
 `area-step-h-route`) passed every sign-off check but the record and failed only the routed sink count (25), which this
@@ -34,9 +35,9 @@ commit mends. The steps are in the run records "Area recovery" and "Routing the 
 | cell area on the final database before fill | at most 748,600 um2 | 741,008 um2 (run `area-eco-passes`) |
 | setup at 8.51 ns (slow, 5% OCV, 3% uncertainty), hold at fast | 0 ns | **missed**: setup -0.107 ns, hold -0.032 ns at sign-off (run `area-eco-passes`, `--only slack`) |
 | register sinks | at most 24 | 21 on the synthesized netlist (held to 23 for the scan link); 22 routed (`make routed-checks` on the ECO run before `area-eco-passes`, same placement) |
-| `clk` insertion delay | at most 2.5 ns | 2.460 ns on the ECO's parasitics (run `area-eco-passes`); not measured on sign-off's |
+| `clk` insertion delay | at most 2.5 ns | **missed**: 2.504 ns on the routed database of run `area-eco-passes` (read by a second ECO round's extraction, run `area-eco-second-round`); its ECO had read 2.460 ns with its changes unrouted |
 | bench, coverage, mutants under sign-off | pass | PASS (lock, design, bench 15 of 15, coverage, mutants), commit 0fea011 |
-| CI (`bash .ci/run`) | about 20 minutes | CI_RESULT |
+| CI (`bash .ci/run`) | about 20 minutes | 8 passed, 0 failed, 517 s with an empty HOME, fresh clone of ad15cea (later commits change only run records and the README) |
 | DRC, LVS, IR, clock targets, SRAM skew, unit spread, power | as release 1.1 | not measured on this commit; step H: all sign-off checks passed, 55.62 mW |
 
 The per-stage slack table is `runs/stage_slack.rst` and the sign-off figures `runs/signoff.csv` (both release 1.1's).
@@ -72,9 +73,10 @@ The folders are `rtl/`, `tb/` (locked), `model/`, `constraints/`, `flow/`, `scri
 
 ## Open items and known weaknesses
 
-- Release 2.0: setup (-0.107 ns) and hold (-0.032 ns) at sign-off on run `area-eco-passes`. The ECO times the nets
-  that it changes without wires until they are routed again, which made its own figures (+0.108 / +0.059 ns)
-  optimistic on a moved memory clock and on paths through cells that it kept from repair. Then `make views-update`,
+- Release 2.0: setup (-0.107 ns), hold (-0.032 ns) and insertion delay (2.504 ns) on run `area-eco-passes`. The ECO
+  times the nets that it changes without wires until they are routed again, which made its own figures (+0.108 /
+  +0.059 ns, 2.460 ns) optimistic. A second ECO round by hand (run `area-eco-second-round`) read hold +0.041 ns and
+  setup -0.044 ns at sign-off, on one register that legalization cannot upsize in place. Then `make views-update`,
   `make signoff`, `make release` from a fresh clone, and the README and integration-note figures from that run.
 - The ECO's legalization moves upsized cells out of the full channel between the stacked lag banks (up to 290 um);
   the ECO now runs in passes and keeps such cells from repair. The channel's density at placement is not yet limited.
