@@ -1,9 +1,10 @@
 # BACKEND
-.PHONY: cts grt route eco final gds backend-reports sram-skew backend-selftest
+.PHONY: cts grt route eco eco2 final gds backend-reports sram-skew backend-selftest
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
+eco2: $(FLOW)/eco2.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -14,9 +15,12 @@ $(FLOW)/grt.hash: $(FLOW)/cts.odb FORCE
 	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/route_global.tcl flow/repair_chains.tcl flow/memory_hold.tcl,$(OPENROAD) -version)
 $(FLOW)/route.hash: $(FLOW)/grt.odb FORCE
 	$(call hash,$< $(SETTINGS) flow/route_detail.tcl,$(OPENROAD) -version)
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_room.tcl flow/memory_hold.tcl flow/memory_clock.tcl flow/clock_unit_balance.tcl
 $(FLOW)/eco.hash: $(FLOW)/route.odb FORCE
-	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/eco_extract.tcl flow/eco.tcl flow/memory_hold.tcl flow/memory_clock.tcl flow/clock_unit_balance.tcl,$(OPENROAD) -version)
-$(FLOW)/final.hash: $(FLOW)/eco.odb FORCE
+	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) $(ECO_SCRIPTS),$(OPENROAD) -version)
+$(FLOW)/eco2.hash: $(FLOW)/eco.odb FORCE
+	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) $(ECO_SCRIPTS),$(OPENROAD) -version)
+$(FLOW)/final.hash: $(FLOW)/eco2.odb FORCE
 	$(call hash,$< $(SETTINGS) flow/finish.tcl,$(OPENROAD) -version)
 
 # TIMING REPORTS
@@ -49,21 +53,28 @@ $(FLOW)/route.odb: $(FLOW)/route.hash
 	@grep -E 'DRT-0199|DRT-0198|violations' $(FLOW)/logs/route.log | tail -n 3
 # The ECO repairs the routed database on its own extraction, read at the sign-off corners' capacitance, and routes
 # again only the nets that it changed. A pass that ends with status 3 has listed cells that legalization moved too far
-# in eco_keep.txt, and the next pass starts again from the routed database with them kept from the repair.
-$(FLOW)/eco.odb: $(FLOW)/eco.hash
-	$(call run_logged,$(OPENROAD_RUN) flow/eco_extract.tcl,$(FLOW)/logs/eco_extract.log)
-	@rm -f $(FLOW)/eco_keep.txt $(FLOW)/logs/eco_pass_*.log
-	@echo "$(OPENROAD_RUN) flow/eco.tcl -> $(FLOW)/logs/eco.log"
-	@start=$$(date +%s); git describe --always --dirty=+ 2>/dev/null > $(FLOW)/logs/eco.log.commit || true; \
+# in the round's keep file, and the next pass starts again from the round's input with them kept from the repair. A
+# round times the nets that it changes without their new wires, so a second round repairs the first's result on its
+# own extraction. $(1): input database, $(2): round (eco, eco2).
+define eco_round
+	$(call run_logged,env ECO_INPUT=$(1) $(OPENROAD_RUN) flow/eco_extract.tcl,$(FLOW)/logs/$(2)_extract.log)
+	@rm -f $(FLOW)/$(2)_keep.txt $(FLOW)/logs/$(2)_pass_*.log
+	@echo "$(OPENROAD_RUN) flow/eco.tcl ($(2)) -> $(FLOW)/logs/$(2).log"
+	@start=$$(date +%s); git describe --always --dirty=+ 2>/dev/null > $(FLOW)/logs/$(2).log.commit || true; \
 	for pass in 1 2 3 4 5 6 7 8; do \
-		status=0; $(OPENROAD_RUN) flow/eco.tcl > $(FLOW)/logs/eco_pass_$$pass.log 2>&1 || status=$$?; \
-		cp $(FLOW)/logs/eco_pass_$$pass.log $(FLOW)/logs/eco.log; \
-		grep '^eco:.*kept from the repair' $(FLOW)/logs/eco.log || true; \
-		if [ $$status -eq 0 ]; then echo "$$(( $$(date +%s) - start )) s" > $(FLOW)/logs/eco.log.seconds; break; fi; \
-		if [ $$status -ne 3 ] || [ $$pass -eq 8 ]; then tail -n 30 $(FLOW)/logs/eco.log; exit 1; fi; \
+		status=0; ECO_INPUT=$(1) ECO_TAG=$(2) $(OPENROAD_RUN) flow/eco.tcl > $(FLOW)/logs/$(2)_pass_$$pass.log 2>&1 || status=$$?; \
+		cp $(FLOW)/logs/$(2)_pass_$$pass.log $(FLOW)/logs/$(2).log; \
+		grep '^eco:.*kept from the repair' $(FLOW)/logs/$(2).log || true; \
+		if [ $$status -eq 0 ]; then echo "$$(( $$(date +%s) - start )) s" > $(FLOW)/logs/$(2).log.seconds; break; fi; \
+		if [ $$status -ne 3 ] || [ $$pass -eq 8 ]; then tail -n 30 $(FLOW)/logs/$(2).log; exit 1; fi; \
 		echo "eco: pass $$pass listed cells that legalization moved too far, running again"; \
 	done
-	@grep '^eco:' $(FLOW)/logs/eco.log
+	@grep -E '^(eco|insertion trim):' $(FLOW)/logs/$(2).log
+endef
+$(FLOW)/eco.odb: $(FLOW)/eco.hash
+	$(call eco_round,$(FLOW)/route.odb,eco)
+$(FLOW)/eco2.odb: $(FLOW)/eco2.hash
+	$(call eco_round,$(FLOW)/eco.odb,eco2)
 $(FLOW)/final.odb: $(FLOW)/final.hash
 	$(call run_logged,$(OPENROAD_RUN) flow/finish.tcl,$(FLOW)/logs/final.log)
 	@cat $(FLOW)/reports/final_checks.txt

@@ -322,13 +322,16 @@ proc unit_clock_balance {clock units target margin} {
 # estimated wires, and a routed branch can end later than the estimate: the tree builder drove some leaves from
 # branch buffers 670 to 820 um away, and their registers came to 2.516 ns. Here, while the latest register lies over
 # the limit less a margin, each tree buffer on its clock path, from its leaf up to the clock pin or a clock gate, is
-# tried as each of the tree's buffer sizes (a delay buffer of a latency chain also bypassed), and the trial that
-# brings the clock's latest register earliest is kept. A
-# trial may stand only if it brings that register 2 ps earlier or more, the clock's skew stays within 0.30 ns (the
-# specification's 0.35 ns less 0.05 ns) or within its own at the start, every unit's spread stays within the limit or within its own
-# spread before the trial, no register clock slew exceeds the worst at the start, and no memory's clock pin moves by
-# more than 5 ps (the read registers are held to their memory's clock). The arrivals are read on the routed parasitics
-# without derate, as for the unit balance.
+# tried as each of the tree's larger buffer sizes, and the trial that brings that register earliest is kept; the next round
+# takes the register that is then latest. Only where no size fits is a delay buffer of a latency chain tried bypassed.
+# A trial may stand only if it brings that register 2 ps earlier or more and no register later than the clock's latest,
+# the clock's skew stays within 0.30 ns (the specification's 0.35 ns less 0.05 ns) or within its own at the start,
+# every unit's spread stays within the limit or within its own spread before the trial, no register clock slew exceeds
+# the worst at the start, and no memory's clock pin moves by more than 5 ps (the read registers are held to their
+# memory's clock). A larger size is tried only where a free span takes it within 20 um (flow/eco_room.tcl), and the
+# buffer is placed there when chosen. The arrivals are read on the routed parasitics without derate, as for the unit balance. (Judged on
+# the clock's latest register alone, the trim changed nothing where two registers on separate branches were latest
+# within 1 ps: run record "Routing the area-recovered netlist".)
 set ::insertion_trim_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
 proc insertion_trim_path {pin} {
@@ -380,6 +383,17 @@ proc insertion_trim_apply {buffer state} {
     }
 }
 
+# The routed parasitics, read again from the files that the session read them from (::insertion_trim_spef, corner and
+# file in pairs), where a bypass has changed the pins of the chain's nets.
+proc insertion_trim_restore_parasitics {} {
+    if {![info exists ::insertion_trim_spef] || ![llength $::insertion_trim_spef]} {
+        error "insertion trim: a bypass was tried, and no parasitics are named to read again (::insertion_trim_spef)"
+    }
+    foreach {corner file} $::insertion_trim_spef {
+        read_spef -corner $corner $file
+    }
+}
+
 proc insertion_trim_remove {buffer} {
     set inst [[ord::get_db_block] findInst $buffer]
     set output [lindex $::insertion_trim_bypassed($buffer) 1]
@@ -408,7 +422,7 @@ proc insertion_trim_state {pins unit_of units} {
     }
     set slew [tcl::mathfunc::max {*}[lmap pin $pins {unit_balance_slew $pin}]]
     set memories [lmap pin $::insertion_trim_memory_pins {unit_balance_arrival $pin}]
-    list $high [tcl::mathfunc::min {*}$times] $latest_pin $spreads $slew $memories
+    list $high [tcl::mathfunc::min {*}$times] $latest_pin $spreads $slew $memories $arrival
 }
 
 proc clock_insertion_trim {clock units limit margin spread_limit} {
@@ -430,42 +444,62 @@ proc clock_insertion_trim {clock units limit margin spread_limit} {
     if {[llength $::insertion_trim_memory_pins] != 5} {
         error "insertion trim: [llength $::insertion_trim_memory_pins] memory clock pins found, 5 expected"
     }
-    lassign [insertion_trim_state $pins $unit_of $units] high low latest_pin spreads slew_bound memories
+    room_rows
+    lassign [insertion_trim_state $pins $unit_of $units] high low latest_pin spreads slew_bound memories arrival
     # The clock's skew may grow up to the specification's 0.35 ns less 0.05 ns, or stay as it is if it is larger.
     set skew_bound [tcl::mathfunc::max 0.30 [expr {$high - $low}]]
     puts [format "insertion trim: %s latest %.3f ns at %s, earliest %.3f ns, ceiling %.3f ns" $clock $high $latest_pin $low $ceiling]
     set changes 0
-    for {set round 1} {$round <= 12 && $high > $ceiling} {incr round} {
+    for {set round 1} {$round <= 24 && $high > $ceiling} {incr round} {
+        set target [dict get $arrival $latest_pin]
         set best ""
-        foreach buffer [insertion_trim_path [get_pins $latest_pin]] {
-            if {[unit_balance_kept $buffer]} continue
-            set cell [get_cells $buffer]
-            set master [get_property $cell ref_name]
-            set candidates $::insertion_trim_cells
-            if {[insertion_trim_chain_load $buffer] ne ""} {
-                lappend candidates bypass
+        # Resized buffers keep their nets' routed parasitics; a bypass changes the nets' pins, which drops them, so it
+        # is tried only where no size fits, and the parasitics are read again after it.
+        foreach kind {size bypass} {
+            if {$best ne ""} break
+            set bypass_tried 0
+            foreach buffer [insertion_trim_path [get_pins $latest_pin]] {
+                if {[unit_balance_kept $buffer]} continue
+                set master [get_property [get_cells $buffer] ref_name]
+                if {$kind eq "size"} {
+                    # A smaller size only slows its own branch, so only the larger sizes are tried.
+                    regexp {_(\d+)$} $master -> own
+                    set candidates [lmap cell $::insertion_trim_cells {
+                        expr {[regexp {_(\d+)$} $cell -> size] && $size > $own ? $cell : [continue]}
+                    }]
+                } elseif {[insertion_trim_chain_load $buffer] ne ""} {
+                    set candidates bypass
+                    set bypass_tried 1
+                } else {
+                    continue
+                }
+                foreach candidate $candidates {
+                    if {$candidate eq $master} continue
+                    if {$candidate ne "bypass" && [room_nearby $buffer $candidate] eq ""} continue
+                    insertion_trim_apply $buffer $candidate
+                    lassign [insertion_trim_state $pins $unit_of $units] trial_high trial_low trial_pin trial_spreads \
+                        trial_slew trial_memories trial_arrival
+                    insertion_trim_apply $buffer $master
+                    set trial_target [dict get $trial_arrival $latest_pin]
+                    set fits [expr {$trial_target <= $target - 0.002 && $trial_high <= $high + 0.0001
+                        && $trial_high - $trial_low <= $skew_bound + 0.0001 && $trial_slew <= $slew_bound + 0.0001}]
+                    foreach before $memories after $trial_memories {
+                        if {abs($after - $before) > 0.005} {
+                            set fits 0
+                        }
+                    }
+                    dict for {unit spread} $trial_spreads {
+                        if {$spread > $spread_limit + 0.0001 && $spread > [dict get $spreads $unit] + 0.0001} {
+                            set fits 0
+                        }
+                    }
+                    if {$fits && ($best eq "" || $trial_target < [lindex $best 2])} {
+                        set best [list $buffer $candidate $trial_target $master]
+                    }
+                }
             }
-            foreach candidate $candidates {
-                if {$candidate eq $master} continue
-                insertion_trim_apply $buffer $candidate
-                lassign [insertion_trim_state $pins $unit_of $units] trial_high trial_low trial_pin trial_spreads trial_slew \
-                    trial_memories
-                insertion_trim_apply $buffer $master
-                set fits [expr {$trial_high <= $high - 0.002 && $trial_high - $trial_low <= $skew_bound + 0.0001
-                    && $trial_slew <= $slew_bound + 0.0001}]
-                foreach before $memories after $trial_memories {
-                    if {abs($after - $before) > 0.005} {
-                        set fits 0
-                    }
-                }
-                dict for {unit spread} $trial_spreads {
-                    if {$spread > $spread_limit + 0.0001 && $spread > [dict get $spreads $unit] + 0.0001} {
-                        set fits 0
-                    }
-                }
-                if {$fits && ($best eq "" || $trial_high < [lindex $best 2])} {
-                    set best [list $buffer $candidate $trial_high $master]
-                }
+            if {$bypass_tried} {
+                insertion_trim_restore_parasitics
             }
         }
         sta::worst_slack -max
@@ -474,14 +508,21 @@ proc clock_insertion_trim {clock units limit margin spread_limit} {
             break
         }
         lassign $best buffer candidate trial_high master
+        if {$candidate ne "bypass"} {
+            room_place $buffer [room_nearby $buffer $candidate] $candidate
+        }
         insertion_trim_apply $buffer $candidate
         if {$candidate eq "bypass"} {
             insertion_trim_remove $buffer
         }
         incr changes
-        lassign [insertion_trim_state $pins $unit_of $units] high low latest_pin spreads slew memories
-        puts [format "insertion trim: round %d, %s %s -> %s, latest %.3f ns at %s, earliest %.3f ns" $round $buffer $master \
-            $candidate $high $latest_pin $low]
+        if {$candidate eq "bypass"} {
+            insertion_trim_restore_parasitics
+        }
+        lassign [insertion_trim_state $pins $unit_of $units] high low next_pin spreads slew memories arrival
+        puts [format "insertion trim: round %d, %s %s -> %s, %s %.3f -> %.3f ns, latest %.3f ns at %s, earliest %.3f ns" \
+            $round $buffer $master $candidate $latest_pin $target [dict get $arrival $latest_pin] $high $next_pin $low]
+        set latest_pin $next_pin
     }
     foreach line $derates {
         eval $line

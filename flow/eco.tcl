@@ -2,13 +2,19 @@ source flow/config.tcl
 source flow/libraries.tcl
 source flow/memory_hold.tcl
 source flow/memory_clock.tcl
+source flow/eco_room.tcl
 source flow/clock_unit_balance.tcl
 set build $::env(BUILD_DIR)
+# ROUNDS
+# The ECO runs in rounds (flow/backend.mk): the first from the routed database (eco.odb), the second from the first's
+# result on its own extraction (eco2.odb), since a round times the nets that it changes without their new wires.
+set eco_tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/route.odb"}]
 set ::clock_tree_built 1
 # Setup is repaired with 0.1 ns in hand, and hold, at the memory pins too, with 0.05 ns.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
-read_db $build/route.odb
+read_db $eco_input
 source $rc_file
 set_wire_rc -clock -layer Metal4
 set block [ord::get_db_block]
@@ -17,8 +23,10 @@ set_dont_use $dont_use
 
 # ROUTED PARASITICS
 # From flow/eco_extract.tcl, each corner at its own capacitance.
+set ::insertion_trim_spef {}
 foreach corner $corners {
     read_spef -corner $corner $build/eco_$corner.spef
+    lappend ::insertion_trim_spef $corner $build/eco_$corner.spef
 }
 read_sdc constraints/func.sdc
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
@@ -40,7 +48,7 @@ global_route -start_incremental
 
 # KEPT CELLS
 # From the displacement guard of an earlier pass (below).
-set keep_file $build/eco_keep.txt
+set keep_file $build/${eco_tag}_keep.txt
 set kept_objects {}
 if {[file exists $keep_file]} {
     set handle [open $keep_file]
@@ -234,6 +242,31 @@ repair_memory_hold_small $eco_hold_margin $delay_cells
 eco_repair -hold -hold_margin $eco_hold_margin -allow_setup_violations -max_buffer_percent 2
 puts [format "eco: repaired before legalization, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 report_checks -path_delay max -corner slow -group_path_count 3 -format end
+# ROOM NEARBY
+# Each new or resized cell goes to the nearest free span within 20 um that takes it (flow/eco_room.tcl), where there
+# is one, or else to one that a neighbour which timing does not need there frees, so that legalization need not move
+# it far.
+room_rows
+set near 0
+set placed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} continue
+    incr placed_cells
+    set place [room_nearby $name [[$inst getMaster] getName]]
+    if {$place ne ""} {
+        room_place $name $place [[$inst getMaster] getName]
+        incr near
+        continue
+    }
+    set evicted [room_make $name [[$inst getMaster] getName]]
+    if {$evicted ne ""} {
+        puts "eco: $evicted moved to make room for $name"
+        incr near
+    }
+}
+puts "eco: $near of $placed_cells new or resized cells placed within 20 um, in a free span or one made free"
 # The cells that keep their master are locked, so that legalization moves only the new and resized ones.
 set placed {}
 foreach inst [$block getInsts] {
@@ -249,8 +282,8 @@ foreach inst $placed {
 # DISPLACEMENT GUARD
 # Legalization can move a resized or new cell far from its place where the rows are full: in the channel between the
 # stacked lag banks it took a CORDIC input gate and a register 257 and 290 um, past a memory, and the routed paths
-# through them read -2.5 ns. A resized cell that legalization moves more than the bound is listed in eco_keep.txt and
-# the ECO stops; make then runs it again from the routed database, with the listed cells kept from the repair, so
+# through them read -2.5 ns. A resized cell that legalization moves more than the bound is listed in the round's keep file and
+# the ECO stops; make then runs it again from the same input database, with the listed cells kept from the repair, so
 # that the repair mends those paths elsewhere. New cells (repair buffers, the memory hold cells at the memory pins)
 # that move that far are reported only.
 set eco_max_displacement 20.0
@@ -320,19 +353,19 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${eco_tag}_congestion.rpt
 if {[dict size $touched]} {
-    set route_arguments [list -output_drc $build/reports/eco_violations.rpt -verbose 1]
+    set route_arguments [list -output_drc $build/reports/${eco_tag}_violations.rpt -verbose 1]
     detailed_route {*}$route_arguments
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp
         detailed_route {*}$route_arguments
     }
 }
-check_antennas -report_file $build/reports/eco_antennas.txt
+check_antennas -report_file $build/reports/${eco_tag}_antennas.txt
 if {![design_is_routed -verbose]} {
-    write_db $build/eco_unrouted.odb
-    error "the design has unrouted nets after the ECO (database in eco_unrouted.odb)"
+    write_db $build/${eco_tag}_unrouted.odb
+    error "the design has unrouted nets after the ECO (database in ${eco_tag}_unrouted.odb)"
 }
 global_connect
-write_db $build/eco.odb
+write_db $build/$eco_tag.odb

@@ -1,7 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
 set build $::env(BUILD_DIR)
-read_db $build/route.odb
+read_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/route.odb"}]
 
 # ROUTED PARASITICS
 # The routed wires are extracted with the kit's rules and its via resistances. Extraction drops the router's patches

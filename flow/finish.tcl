@@ -1,7 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
 set build $::env(BUILD_DIR)
-read_db $build/eco.odb
+read_db $build/eco2.odb
 
 # FILL
 # Plain fill cells close the rows. Decap cells are left out, because their Metal1 breaks the kit's spacing rule
