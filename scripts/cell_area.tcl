@@ -1,6 +1,6 @@
 # The standard-cell area of one database: every instance except the memories (block masters) and fill cells,
-# with the memories' area beside it. Read the ECO database, which is the final database before fill.
-#   CELL_AREA_DB=build/flow/eco.odb openroad -exit scripts/cell_area.tcl
+# with the memories' area beside it. Read the second ECO round's database, which is the final database before fill.
+#   CELL_AREA_DB=build/flow/eco2.odb openroad -exit scripts/cell_area.tcl
 set path $::env(CELL_AREA_DB)
 if {![file exists $path]} {
     puts "cell_area: FAIL, no database $path"
