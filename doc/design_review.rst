@@ -162,8 +162,11 @@ clocked from its open ends) was read again against the requirements in the same 
        would give 2.74 ns of insertion against the 2.5 ns allowed.
      - minor
      - The model is coarse: the tree uses `sg13g2_buf_8` and `sg13g2_buf_16` on Metal4 and Metal5 and reached
-       2.5 ns in the larger release 1.1 die. The limit stays as specified and is measured.
-     - `make signoff-checks` (clock tree, insertion at slow on sign-off's extraction)
+       2.5 ns in the larger release 1.1 die. The limit stays as specified and is measured. On routed wires the
+       smaller die's tree came to 2.512 ns, and the ECO's insertion trim resizes tree buffers on the latest
+       registers' clock paths until they lie within 2.47 ns.
+     - `make signoff-checks` (clock tree, insertion at slow on sign-off's extraction): 2.469 ns on release 2.0
+       (run `release-2.0`)
    * - V4
      - A channel half without registers would get a clock buffer with no load, and a moved memory would leave a
        buffer inside a macro.

@@ -3,8 +3,8 @@ Arcus-SPP integration notes
 
 Arcus-SPP is delivered as one hard macro, `arcus_spp`, for the two polarization channels of the receiver chip. These
 notes give what the chip needs to place it, feed it, clock it and time it. The ports and their behaviour are tabulated
-in the interface notes (Arcus-SPP interface). Figures come from the release run named in the README (section Release
-1.1, run `release-1.1`, whose database is byte-equal to run `unit-balance`'s) unless a line names another run.
+in the interface notes (Arcus-SPP interface). Figures come from release 2.0, run `release-2.0` (README, section
+Releases), whose final database is byte-equal to that of run `area-eco-rounds`, unless a line names another run.
 
 Views
 -----
@@ -38,8 +38,9 @@ per-stage slack table    `runs/stage_slack.rst`         worst setup at slow and 
                                                         port group, memory access and the AHB-Lite slave
 =======================  =============================  ============================================================
 
-Figures in this section are from views written from the release 1.1 database (`build/flow` at commit 7304de9),
-and will change with a new database.
+Figures in this section are from the views of the release 2.0 database (`make views-update` on run
+`area-eco-rounds`, committed at 95d9c28, and equal to the release run's rebuilt views), and will change with a new
+database.
 
 Port budgets in the SDC
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,16 +58,16 @@ are propagated, as after the tree. A file therefore holds only at its own corner
 Clock    Corner  Reference register                            Early / late        Mean over
                                                                arrival             registers
 =======  ======  ============================================  ==================  ============
-`clk`    slow    `u_lag.square_q_q[28]_reg`                    2.143 / 2.369 ns    2.256 ns
-`clk`    typ     `u_prev_buffer.read_data_q[51]_reg`           1.343 / 1.484 ns    1.414 ns
-`clk`    fast    `u_lag.y_q_q[35]_reg`                         0.906 / 1.001 ns    0.953 ns
-`hclk`   slow    `u_regs.hrdata_q[0]_reg`                      1.283 / 1.418 ns    1.350 ns
-`hclk`   typ     `u_config_sync.hold_coef[45]_reg`             0.814 / 0.899 ns    0.856 ns
-`hclk`   fast    `u_config_sync.hold_weight_short[0]_reg`      0.551 / 0.609 ns    0.580 ns
+`clk`    slow    `u_whiten.sum_i_q[17]_reg`                    2.246 / 2.482 ns    2.364 ns
+`clk`    typ     `u_moment.power_slot_q[24]_reg`               1.412 / 1.560 ns    1.486 ns
+`clk`    fast    `u_moment.u_cordic.direction_q[30]_reg`       0.954 / 1.055 ns    1.005 ns
+`hclk`   slow    `u_config_sync.hold_coef[40]_reg`             1.299 / 1.436 ns    1.367 ns
+`hclk`   typ     `u_regs.cfg_vel_scale_long[2]_reg`            0.821 / 0.908 ns    0.864 ns
+`hclk`   fast    `u_regs.g_coef[5].coef_q[7]_reg`              0.554 / 0.612 ns    0.583 ns
 =======  ======  ============================================  ==================  ============
 
 `shift` gives the same registers and arrivals at slow and fast. At slow, for example, the sample inputs carry
-`-max 5.369` and `-min 2.143` against `clk`, and the moment outputs `-max 1.031` and `-min -2.143`.
+`-max 5.482` and `-min 2.246` against `clk`, and the moment outputs `-max 0.918` and `-min -2.246`.
 
 Derates in the models
 ~~~~~~~~~~~~~~~~~~~~~
@@ -76,8 +77,8 @@ as it is, so a model on its own reads the block's inputs without on-chip variati
 `flow/views_timing.tcl` times every input edge under that model's SDC with the 5% derate and without it. The budgets
 there are fixed numbers, so the difference is what the derate costs inside the block, on the data path and the
 capturing clock. It is added to the edge's setup or hold arc, and never taken off. The largest margins at slow are
-0.374 ns in setup (`haddr[3]`, both modes) and 0.148 ns in hold (`smp_valid`; 0.170 ns on `scan_in[5]` in `shift`),
-and at fast 0.141 ns and 0.062 ns (0.072 ns in `shift`).
+0.411 ns in setup (`haddr[7]`, both modes) and 0.153 ns in hold (`smp_dwell_end`; 0.165 ns on `scan_in[7]` in
+`shift`), at typical 0.246 ns and 0.096 ns, and at fast 0.155 ns and 0.065 ns (0.070 ns in `shift`).
 
 The clock-to-output arcs get no margin. They are delays, and the chip's 5% derate on cell delays scales them as the
 block's own derate scales its launching clock and output path. The models are therefore meant to be timed under
@@ -98,24 +99,27 @@ is shown and not compared, since its bound ignores the clock latency that a Libe
 
 ==============  =================  ===========================  ===========================
 Port group      Check              Model minus block, slow      Model minus block, fast
-                                   without / with margins       without / with margins
+                                   without / with margins       with margins
 ==============  =================  ===========================  ===========================
-sample inputs   setup              +0.161 / +0.013 ns           +0.072 / +0.010 ns
-sample inputs   hold               +0.129 / -0.015 ns           +0.051 / -0.010 ns
-bus inputs      setup              +0.388 / +0.014 ns           +0.151 / +0.011 ns
-bus inputs      hold               +0.062 / -0.019 ns           +0.023 / -0.012 ns
-moment outputs  setup, hold        -0.016, +0.015 ns            -0.010, +0.009 ns
-bus outputs     setup, hold        -0.016, +0.015 ns            -0.012, +0.011 ns
+sample inputs   setup              +0.173 / +0.022 ns           +0.014 ns
+sample inputs   hold               +0.110 / -0.024 ns           -0.016 ns
+bus inputs      setup              +0.420 / +0.009 ns           +0.007 ns
+bus inputs      hold               +0.063 / -0.010 ns           -0.007 ns
+moment outputs  setup, hold        -0.028, +0.025 ns            -0.014, +0.013 ns
+bus outputs     setup, hold        -0.010, +0.009 ns            -0.008, +0.007 ns
 ==============  =================  ===========================  ===========================
 
-The rows are for `func`; the outputs have no margins, so they read the same in both columns. Over all five models
-the top reads from 19 ps below to 18 ps above the block (`shift` at slow, `fabric_scan_input` setup +0.018 ns),
-and the views' SDC reads the block within 0.5 ps of the committed constraints. A positive figure is optimistic.
+The rows are for `func`; the outputs have no margins, so they read the same with and without. The slow column
+without margins is the self-test's model written without them (below); a fast model without margins was not written
+for release 2.0. Over all five models the top reads from 28 ps below to 25 ps above the block (`func` at slow, moment
+outputs setup and hold), and the views' SDC reads the block within 1 ps of the committed constraints. A positive
+figure is optimistic.
 
 `make views-selftest` shows the check failing on a LEF with one pin moved by a track, on a fast model written with
-the slow corner also loaded (moment outputs 1.434 ns optimistic in hold), on a slow model written without the
-margins (bus inputs 0.388 ns optimistic in setup), on the merged constraints that still source
-`/opt/signoff/sdc.tcl`, and on an SDC whose sample-input setup budget has lost its clock arrival (2.369 ns off).
+the slow corner also loaded (moment outputs 1.492 ns optimistic in hold), on a slow model written without the
+margins (bus inputs 0.420 ns optimistic in setup), on the merged constraints that still source
+`/opt/signoff/sdc.tcl`, and on an SDC whose sample-input setup budget has lost its clock arrival (2.482 ns off);
+figures from the release 2.0 database.
 
 Signal pins
 -----------
@@ -146,15 +150,15 @@ final database, on its extraction at each corner.
 =======  ======  =================================  ========  =============================================
 Clock    Corner  Insertion delay, min / mean / max  Skew      Source
 =======  ======  =================================  ========  =============================================
-`clk`    slow    2.188 / 2.256 / 2.498 ns           0.309 ns  `make signoff-checks` on sign-off's extraction
-`clk`    typ     mean 1.41 ns                       -         sign-off's `clock_arrival` figure
-`clk`    fast    0.924 / 0.953 / 1.083 ns           0.158 ns  `make signoff-checks` on sign-off's extraction
-`hclk`   slow    1.270 / 1.350 / 1.381 ns           0.111 ns  `make signoff-checks` on sign-off's extraction
-`hclk`   typ     mean 0.86 ns                       -         sign-off's `clock_arrival` figure
-`hclk`   fast    0.547 / 0.580 / 0.597 ns           0.050 ns  `make signoff-checks` on sign-off's extraction
+`clk`    slow    2.284 / 2.364 / 2.469 ns           0.185 ns  `make signoff-checks` on sign-off's extraction
+`clk`    typ     mean 1.486 ns                      -         the typical model's mean clock arrival
+`clk`    fast    0.976 / 1.005 / 1.068 ns           0.092 ns  `make signoff-checks` on sign-off's extraction
+`hclk`   slow    1.329 / 1.367 / 1.456 ns           0.126 ns  `make signoff-checks` on sign-off's extraction
+`hclk`   typ     mean 0.864 ns                      -         the typical model's mean clock arrival
+`hclk`   fast    0.572 / 0.583 / 0.627 ns           0.054 ns  `make signoff-checks` on sign-off's extraction
 =======  ======  =================================  ========  =============================================
 
-The memories' `A_CLK` pins are led on their read registers and arrive at 2.085 to 2.290 ns at slow.
+The memories' `A_CLK` pins are led on their read registers and arrive at 2.138 to 2.412 ns at slow.
 
 The moments of a gate leave on `mom_*` exactly 27 cycles after the cycle in which the gate's last sample was on
 `smp_*` (24 + K cycles at K = 3), the same for every gate and dwell. The requirements bound it at 35 cycles at K = 3
@@ -171,8 +175,8 @@ low, since the functional constraints time the block with `scan_in` at 0.
 ==========  =======  =====  ====================================================
 Chain       Clock    Flops  Ends
 ==========  =======  =====  ====================================================
-0 to 6      `clk`    487    `scan_in[0..6]` to `scan_out[0..6]`
-7           `clk`    480    `scan_in[7]` to `scan_out[7]`
+0 to 6      `clk`    489    `scan_in[0..6]` to `scan_out[0..6]`
+7           `clk`    486    `scan_in[7]` to `scan_out[7]`
 8           `hclk`   440    `scan_in[8]` to `scan_out[8]`
 ==========  =======  =====  ====================================================
 
@@ -192,15 +196,20 @@ because the block's TopMetal1 straps are wide and close:
 ===========================================  ==============  ==============  ===================================
 Chip straps (feed points per net)            VDD             VSS             Run
 ===========================================  ==============  ==============  ===================================
-150 um (640), as signed off                  0.041%          0.044%          `unit-balance`
-300 um (320)                                 0.044%          0.047%          `final-eco`
-600 um (160)                                 0.062%          0.063%          `unit-balance`, final database
+150 um (608 VDD, 532 VSS), as signed off     0.044%          0.066%          `release-2.0` (2.0 die)
+600 um (152)                                 0.069%          0.065%          `area-eco-rounds` (2.0 die)
+150 um (640), as signed off                  0.041%          0.044%          `unit-balance` (1.1 die)
+300 um (320)                                 0.044%          0.047%          `final-eco` (1.1 die)
+600 um (160)                                 0.062%          0.063%          `unit-balance` (1.1 die)
 1200 um, one strap per net (80)              0.206%          0.234%          `final-eco`
 one pair at the south edge (80)              0.330%          0.296%          `final-eco`
 outermost block strap, west and east (16)    1.712%          1.770%          `final-eco`
 two points at the southern corners (2)       4.805% (fails)  4.084% (fails)  `final-eco`
 ===========================================  ==============  ==============  ===================================
 
+The release 2.0 rows are at the workload's 55.99 mW on the 2310.72 x 1168.02 um die: sign-off's own run, and
+`make chip-grid-ir` at commit 95d9c28 on run `area-eco-rounds`' final database (folder `build/chip-grid-600`; VDD
+0.832 mV, VSS 0.785 mV), which is byte-equal to the release's. The other rows are release 1.1's, on its larger die.
 Each run is `signoff run signoff/chip_grid.toml --only power,ir` at the workload's 58.95 to 59.10 mW, with feed points
 from `scripts/power_sources.tcl` (`make chip-grid-ir CHIP_GRID_PITCH=600` writes and runs the 600 um case). The
 `final-eco` rows are on the database before the clock tree was balanced, whose 150 um run gave the signed-off
@@ -209,9 +218,10 @@ is on the final database of run `unit-balance`: 0.062% (0.744 mV) on VDD and 0.0
 points a net, at 58.95 mW, the same as on run `balanced-tree`'s database.
 
 We therefore ask the chip for TopMetal2 straps of each net at 600 um or less, crossing every block strap, which keeps
-the block under 0.07% and leaves nearly all of the budget to the chip, since the two levels' drops add. The block's
-own 3% still holds at one strap pair per net, and even when only the outermost block strap of each net is fed on the
-west and east edges (1.71% VDD, 1.77% VSS); two feed points at the southern corners break it (4.81% VDD).
+the block under 0.07% and leaves nearly all of the budget to the chip, since the two levels' drops add. On release
+1.1's die the block's own 3% still held at one strap pair per net, and even when only the outermost block strap of
+each net was fed on the west and east edges (1.71% VDD, 1.77% VSS); two feed points at the southern corners broke it
+(4.81% VDD). Those sparser cases were not run on the 2.0 die.
 
 An earlier estimate at placement read 3.30% with the grid fed at its pins. Three things separate it from sign-off's
 figure, each measured by changing one input at a time on the same database. The estimate used OpenROAD's default
@@ -233,5 +243,5 @@ What the chip must check
   its straps must cross the block's at 600 um or less per net (above).
 * Clock insertion and hold at the ports. The models' arcs count from the `clk` and `hclk` pins and expect the chip's
   5% derate on cell delays (section Views).
-* Dynamic drop, which static IR does not cover. Every worst spot of the static runs lies at clock tree and memory hold
-  buffers.
+* Dynamic drop, which static IR does not cover. In release 1.1's static runs every worst spot lay at clock tree and
+  memory hold buffers; release 2.0's were not located.

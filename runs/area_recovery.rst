@@ -120,22 +120,21 @@ scale products read -0.41 ns. Step H gives those two units Sklansky trees too, w
 unit's load strobe reach 25 sinks from one copy (`u_whiten.vector_load_copy_q`). The strobe now has two copies, one
 for the lag unit's tag registers and one for its serializer (largest sink count 24, `u_lag.lookup_copy_q[0]`).
 
-==============================  ==================  ==================  ==========
-Figure                          Release 1.1         Step I              Target
-==============================  ==================  ==================  ==========
-cell area at synthesis          785,346 um2         639,948 um2 (-18%)  667,500
-cells at synthesis              54,883              39,144              -
-die at 53%                      2,977,539 um2       2,698,967 um2       2,750,000
-final cell area before fill     880,717 um2         741,008 um2 (-16%)  748,600
-==============================  ==================  ==================  ==========
+==============================  ==================  =========================  ==========
+Figure                          Release 1.1         Release 2.0 (step I)       Target
+==============================  ==================  =========================  ==========
+cell area at synthesis          785,346 um2         639,948 um2 (-18%)         667,500
+cells at synthesis              54,883              39,144                     -
+die at 53%                      2,977,539 um2       2,698,967 um2 (-9%)        2,750,000
+final cell area before fill     880,717 um2         741,253 um2 (-16%)         748,600
+setup at slow, hold at fast     +0.074 / +0.051 ns  +0.059 / +0.028 ns         0
+power at typical, workload      58.95 mW            55.99 mW                   58.95
+==============================  ==================  =========================  ==========
 
-The final figure is that of run ``area-eco-passes`` (``scripts/cell_area.tcl`` on its ``eco.odb``); step H's routed
-database read 743,378 um2 (run ``area-step-h-route``). Both meet the target, so the saving holds after repair.
-
-Not done: no step I database has passed sign-off yet. Step H's routed database passed every sign-off check but the
-record (setup +0.154 ns, hold +0.050 ns, 55.62 mW against release 1.1's 58.95 mW) and failed only the project's
-routed sink count, which step I mends. Step I's routing and the flow changes that it called for are in the run record
-"Routing the area-recovered netlist", whose last run still misses setup by 0.107 ns and hold by 0.032 ns at sign-off,
-so release 2.0's slack, clock targets and power are not yet measured on a releasable database. The hierarchical
+The release 2.0 figures are those of run ``release-2.0`` (sign-off) and of run ``area-eco-rounds``, whose final DEF
+and netlist it equals (``scripts/cell_area.tcl`` on ``eco2.odb``); step H's routed database read 743,378 um2 (run
+``area-step-h-route``) and run ``area-eco-passes`` 741,008 um2. All meet the target, so the saving holds after repair.
+Step I's routing and the flow changes that it called for are in the run record "Routing the area-recovered netlist",
+and the release in the releases record. The hierarchical
 report's stages within the CORDIC are one group, since its x, y and z registers are single arrays across all stages,
 and its figures are per module and not those of the flat netlist.

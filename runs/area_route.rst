@@ -75,8 +75,57 @@ the result then read hold **+0.041 ns** and setup **-0.044 ns** on one endpoint,
 ``u_accum.keep_old_q[6]_reg``, which both rounds keep from repair because legalization moves it 249 um when upsized.
 The second round is not a flow stage; its figures show that one ECO round on unrouted changes is not enough here.
 
-Open, in order of cost: give the flow a second ECO round on its own routed result (run by hand above), with the
-insertion trim's changes timed on estimated wires; keep the channel between the stacked lag banks below full at
-placement, so that repair there (``u_accum.keep_old_q[6]``, the CORDIC's input gates) does not need to move cells,
-and bring the latest register under 2.5 ns on routed wires; then route, sign off and release. Of these only the
-second round has been tried, by hand.
+What this left open: a second ECO round as a flow stage, the channel between the stacked lag banks, and the latest
+register under 2.5 ns on routed wires. The next section mends the first and third in the ECO and works round the
+second; the channel's density at placement is still not limited.
+
+Two ECO rounds, the trim by register, and room for resized cells (run ``area-eco-rounds``, flow of commit 606686b)
+-----------------------------------------------------------------------------------------------------------------
+
+Three causes stood behind the misses above, each found on the databases of runs ``area-eco-passes`` and
+``area-eco-second-round`` with the flow's own scripts before anything was routed again:
+
+* **The trim judged only the clock's latest register.** Two registers on separate branches lay within 1 ps of each
+  other at 2.504 ns (``u_lag.p_q_q[5]`` on the register tree, ``u_accum.address_q[22]`` behind the channel's feed
+  buffer), so no single resize brought the clock's latest earlier, and the trim changed nothing. It now takes the
+  latest register, keeps the trial that brings that register earliest while no register ends later than the clock's
+  latest, and then takes the next latest. Tried so on the second round's input, it reached 2.470 ns in nine resizes.
+* **A bypass trial dropped routed parasitics.** Bypassing a delay buffer changes the pins of the chain's nets, and
+  OpenSTA then times those nets without their wires; the first round read setup -0.144 ns after a trim that changed
+  nothing, against -0.107 ns before it. A resize keeps the parasitics (a buffer resized and put back read the same
+  arrival to the picosecond). The trim now tries a bypass only where no size fits, and reads the extraction again
+  after it.
+* **Legalization with every unchanged cell locked moved larger cells 20 to 290 um.** The tree buffers that the trim
+  chose moved 20 to 100 um, the displacement guard kept them from the next pass, and the trim then found nothing; in
+  the channel between the stacked lag banks the rows are full (the path from ``u_accum.keep_old_q[6]`` crossed five
+  cells that each moved 75 to 260 um when upsized). Before legalization every new or resized cell now goes to the
+  nearest free span within 20 um that takes it (``flow/eco_room.tcl``), or to a span that a neighbour gives up: a tie
+  cell, or a combinational cell off the clock tree whose pins all keep 1 ns of setup and 0.2 ns of hold slack, moved
+  to the nearest free span within 60 um. The trim tries only the larger sizes that find such room. Unlocking the
+  neighbours within 10 or 20 um and letting the legalizer move them instead was tried on the routed database and
+  moved tie cells and gates 90 to 120 um out of the channel, so it was not taken.
+
+The ECO also runs in two rounds (``flow/backend.mk``): the second repairs the first's result on its own extraction,
+since a round times the nets that it changes without their new wires, and the finishing stage reads ``eco2.odb``.
+
+From the routed database of run ``area-eco-passes`` (the same netlist, placement, tree and routes):
+
+* round 1, four passes (6, 4 and 1 cells listed by the guard; 10 to 19 of each pass's 17 to 24 new or resized cells
+  placed in room within 20 um; in the last pass eight in room that a cell gave up, six of them tie cells): the trim resized four
+  tree buffers (``clock_channel_211633`` to buf_4, three register-tree buffers to buf_16) and read the latest
+  register at 2.466 ns; ``u_acc_long``'s clock moved up one buffer; the ECO read setup +0.105 ns and hold +0.051 ns
+  before routing 754 nets again. 828 s;
+* round 2, two passes: its extraction of round 1's result read setup -0.020 ns, hold -0.026 ns and the latest
+  register at 2.489 ns (round 1 had read 2.466 ns on its unrouted changes); two more buffers to buf_16 (2.469 ns),
+  repair to +0.108 / +0.053 ns, 750 nets routed again. 383 s;
+* final cell area before fill 741,253 um2 (``scripts/cell_area.tcl`` on ``eco2.odb``), 47,731 cells;
+* ``signoff run ... --only slack``: **setup +0.059 ns, hold +0.028 ns**, every item passed;
+* ``make signoff-checks`` on that extraction: the latest ``clk`` register at **2.469 ns**, skew 0.185 ns, unit
+  spreads 0.073 to 0.168 ns (u_whiten the widest), ``hclk`` 0.126 ns at 1.456 ns, SRAM skew within 0.3 ns,
+  worst unit path spread 0.559 ns; ``make routed-checks``: PASS (largest sink count 22, floorplan, scan shift of all
+  nine chains, four-state);
+* the clock nets are driven by 193 buf_16, 917 buf_8, one buf_4, one buf_2 (the channel's west feed) and 20 clock
+  gates: no delay cell stands in the tree;
+* ``make views-update``: every model within 25 ps optimistic and 50 ps pessimistic of the block; committed as 95d9c28.
+
+This database is the release candidate; the release record gives the sign-off of its rebuild.

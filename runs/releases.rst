@@ -5,6 +5,51 @@ The narratives of the earlier releases, as the README gave them when each was ha
 own commit: clone the repository, check out the commit, point ``build/`` at an empty folder outside the checkout, and run
 ``make release``. The installed tools and the PDK must be the versions named in the run table's stage logs.
 
+Release 2.0
+-----------
+
+Release 2.0 is commit **95d9c28**, a drop-in replacement for release 1.1 with the same ports, pin sides, 27-cycle
+latency and bit-exact results in less area: 639,948 um2 of cells at synthesis against 785,346 (-18.5%), 741,253 um2
+on the final database before fill against 880,717 (-15.8%), and a die of 2310.72 x 1168.02 um (2,698,967 um2 against
+2,977,539, -9.4%). The steps are in the run records "Area recovery" and "Routing the area-recovered netlist".
+
+It was built in a fresh clone of 95d9c28 with an empty build folder (a link to a folder outside the checkout) by one
+command, ``make release SIGNOFF_JOBS=10``, which exited 0 after 110 minutes. In that order:
+
+* every flow stage from synthesis to GDS (56 minutes; detailed route 988 s, the two ECO rounds 768 s and 330 s), with
+  ``make routed-checks`` (SRAM skew, register sinks 22 at most, unit paths, floorplan and scan targets, scan shift of
+  all nine chains and the four-state run) and ``make views`` (``check_views`` passed);
+* ``signoff run signoff/arcus_spp.toml`` in full with ``--record`` (folder ``build/signoff-full``): **SIGNOFF PASS, 29
+  checks** (not applicable: frozen, levels, faults, record while recording, and lock, below; DRC 1,510 s);
+* ``make signoff-checks`` on that extraction: unit paths (spread 0.559 ns), SRAM skew, clock tree (``clk`` skew
+  0.185 ns, insertion 2.469 ns, every unit within 0.25 ns) and the slack table: **PASS**;
+* ``signoff run signoff/arcus_spp.toml --release`` (folder ``build/signoff-release``): **SIGNOFF PASS, 30 checks**
+  (not applicable: lock, frozen, levels, faults), with rebuilt (the committed LEF and five models equal the rebuilt
+  ones) and record (18 of 18 figures within bounds of the ``runs/signoff.csv`` just written).
+
+That clone stood outside the project's working area, where sign-off's lock check finds no locked files to compare and
+reads not applicable. The clone was then moved beside the working copy and ``make release SIGNOFF_JOBS=14`` was run
+again on the same build folder: make kept every stage by its inputs' hashes and ran the routed checks, the views, the
+recording run, ``make signoff-checks`` and the release run again. Both runs passed: the recording run **SIGNOFF PASS, 30 checks** (lock 3 of 3; not applicable: frozen, levels, faults, record while recording; DRC 1,475 s), ``make signoff-checks`` PASS, and the release run **SIGNOFF PASS, 31 checks** (lock, rebuilt 6 of 6, record 18 of 18; not applicable: frozen, levels, faults). The figures and the slack table that the second recording run wrote equal the first's. Excerpt in
+``runs/release_2_0_excerpt.txt``.
+
+The release's final DEF and netlist are byte-equal to those of run ``area-eco-rounds`` (built in the main checkout
+from the same stage inputs), so the figures of that run's record hold for both: setup +0.059 ns (func slow), hold
++0.028 ns (fast), TNS 0; DRC and LVS clean, 0 router and antenna violations; IR 0.044% on VDD and 0.066% on VSS
+(0.788 mV); 55.99 mW; latency 27 cycles; ``clk`` skew 0.185 ns, insertion 2.364 ns mean and 2.469 ns latest at
+slow; 47,731 standard cells before fill. The figures that it wrote to ``runs/signoff.csv`` and the table
+``runs/stage_slack.rst`` are committed with this record. CI on a fresh clone of 95d9c28 with an empty HOME: 8 passed,
+0 failed, 664 s.
+
+Views, written by ``make views`` and committed in ``views/`` (``arcus_spp.lef`` and the models ``arcus_spp_slow.lib``,
+``arcus_spp_typ.lib``, ``arcus_spp_fast.lib``, ``arcus_spp_shift_slow.lib``, ``arcus_spp_shift_fast.lib``), with the GDS,
+netlists, SPEF and SDC in the build folder. The integration notes list them.
+
+Closed in this release: the area target at synthesis and on the final database, the smaller outline with its die goal,
+the channel between the lag banks fed from its open ends with no delay cell in the clock tree, shift models, the
+views' plain SDC and the models' derate margins. Open: nothing in sign-off; the known weaknesses are listed in the
+README.
+
 Release 1.1
 -----------
 

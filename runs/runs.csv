@@ -25,3 +25,5 @@ area-step-h-route,2026-12-24,5cc2108,d3301668e8,route,39202,1493890,,0.154,0.000
 area-lookup-copies,2026-12-24,0fea011+,6633aedd92,route,39144,1491513,54,0.106,,0.050,0,0,"step I: lookup strobe in four copies, 639,948 um2, outline 2310.72 x 1168.02 um, placement -0.126 ns; global route -0.341 ns after a chain removal with no repair after it; ECO -0.228 to +0.106 ns but the latest register at 2.516 ns over the 2.5 ns insertion limit (long leaf nets), and legalization moved two channel cells 257 and 290 um; not taken"
 area-eco-passes,2026-12-24,ac56360+,6633aedd92,route,39144,1491520,54,-0.107,,-0.032,0,0,"step I with the ECO in passes (displacement guard, RSZ-0074 retry without buffering), insertion trim within the skew bound (latest 2.460 ns on the ECO's parasitics) and u_acc_long's clock moved up one buffer; ECO read +0.108 / +0.059 ns but signoff --only slack read setup -0.107 ns (kept register u_accum.keep_old_q[6]) and hold -0.032 ns (u_acc_long A_DIN[63]); final cell area 741,008 um2; not taken"
 area-eco-second-round,2026-12-24,ad15cea,6633aedd92,route,39144,,54,-0.044,,0.041,0,,"by hand: eco_extract.tcl and eco.tcl of ad15cea on area-eco-passes' eco.odb (7 threads), then finish.tcl; its extraction of the input matched sign-off (-0.107 / -0.032 ns) and read the latest register at 2.504 ns; four passes; signoff --only slack: hold +0.041 ns, setup -0.044 ns on u_accum.keep_old_q[6]_reg (kept from repair); not a flow stage"
+area-eco-rounds,2026-12-24,606686b,6633aedd92,route,39144,1491765,54,0.059,,0.028,0,0,"step I routed database of area-eco-passes with the ECO in two rounds, the insertion trim by register with room within 20 um, and room made for resized cells by tie cells and cells with 1 ns of slack; signoff --only slack setup +0.059 ns, hold +0.028 ns; latest register 2.469 ns, unit spreads within 0.168 ns (signoff-checks); routed-checks PASS; final cell area 741,253 um2; release candidate, views committed in 95d9c28"
+release-2.0,2026-12-25,95d9c28,6633aedd92,route,39144,1491765,54,0.059,0.000,0.028,0,0,"release 2.0: make release SIGNOFF_JOBS=10 in a fresh clone of 95d9c28 from an empty build folder (110 min): make signoff SIGNOFF PASS 29 checks, signoff-checks passed, --release SIGNOFF PASS 30 checks, lock not applicable outside the working area; clone moved beside the working copy, make release SIGNOFF_JOBS=14 again on the same build folder with every stage kept: make signoff SIGNOFF PASS 30 checks (lock passed), signoff-checks passed, --release SIGNOFF PASS 31 checks (lock, rebuilt, record); DEF and netlist equal to area-eco-rounds; 55.99 mW; nothing pending"

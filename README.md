@@ -10,37 +10,38 @@ cycles.
 
 ![Placed cells by unit](runs/layout_units.png)
 
-The final database of release 1.1 (run `unit-balance`), cells coloured by the unit whose registers they feed
+The final database of release 2.0 (run `release-2.0`), cells coloured by the unit whose registers they feed
 (`make layout-image`). The previous-pulse memories stand over the west-centre, the power accumulator on the north edge
-and the two lag banks stacked on the south edge over the east-centre.
+and the two lag banks stacked on the south edge over the east-centre; the channel between the lag banks is clocked
+from its open ends.
 
 ## Status
 
-**Release 1.1 (commit ea870d4, run `release-1.1`) is the signed-off release**, SIGNOFF PASS with nothing open; its
-narrative is in `runs/releases.rst`. **Release 2.0 is not built yet.** This commit recovers area at synthesis: 639,948
-um2 of cells against 785,346 (-18%, target -15%), 39,144 cells, and an outline of 2310.72 x 1168.02 um (2,698,967 um2
-against 2,977,539). On the final database before fill the cells hold 741,008 um2 against release 1.1's 880,717
-(-16%, target at most 748,600; run `area-eco-passes`). That run, with this commit's flow, does not sign off yet:
-`signoff run --only slack` reads setup -0.107 ns (three endpoints) and hold -0.032 ns (one memory input), and its latest register lies at
-2.504 ns against 2.5, so `make
-signoff` and `make release` have not run on this commit and the committed `views/` are still release 1.1's (the
-rebuilt check fails until `make views-update` on a signed-off 2.0 database). The previous netlist (step H, run
-`area-step-h-route`) passed every sign-off check but the record and failed only the routed sink count (25), which this
-commit mends. The steps are in the run records "Area recovery" and "Routing the area-recovered netlist".
+**Release 2.0 (commit 95d9c28, run `release-2.0`) is the signed-off release**: from a fresh clone with an empty
+build folder, `make release` ran `make signoff` in full and then `signoff run --release`, both SIGNOFF PASS with nothing open (sign-off 30 checks recording, 31 at release, lock included; see the release record for the clone's two invocations). It replaces
+release 1.1 with the same ports, pin sides, 27-cycle latency and bit-exact results, in 18% less standard-cell area at
+synthesis and a 9% smaller die. Its record is in `runs/releases.rst`; the steps that led to it are in the run records
+"Area recovery" and "Routing the area-recovered netlist".
 
-| Target | Required | This commit |
+| Target | Required | Release 2.0 (run `release-2.0`) |
 |---|---|---|
-| cell area at synthesis | at most 667,500 um2 (release 1.1 less 15%) | 639,948 um2 (`flow/synth.tcl`, this commit) |
-| die at 53% starting utilization | about 2.75 mm2 | 2,698,967 um2 (2310.72 x 1168.02 um, floorplan of this commit) |
-| cell area on the final database before fill | at most 748,600 um2 | 741,008 um2 (run `area-eco-passes`) |
-| setup at 8.51 ns (slow, 5% OCV, 3% uncertainty), hold at fast | 0 ns | **missed**: setup -0.107 ns, hold -0.032 ns at sign-off (run `area-eco-passes`, `--only slack`) |
-| register sinks | at most 24 | 21 on the synthesized netlist (held to 23 for the scan link); 22 routed (`make routed-checks` on the ECO run before `area-eco-passes`, same placement) |
-| `clk` insertion delay | at most 2.5 ns | **missed**: 2.504 ns on the routed database of run `area-eco-passes` (read by a second ECO round's extraction, run `area-eco-second-round`); its ECO had read 2.460 ns with its changes unrouted |
-| bench, coverage, mutants under sign-off | pass | PASS (lock, design, bench 15 of 15, coverage, mutants), commit 0fea011 |
-| CI (`bash .ci/run`) | about 20 minutes | 8 passed, 0 failed, 517 s with an empty HOME, fresh clone of ad15cea (later commits change only run records and the README) |
-| DRC, LVS, IR, clock targets, SRAM skew, unit spread, power | as release 1.1 | not measured on this commit; step H: all sign-off checks passed, 55.62 mW |
+| cell area at synthesis | at most 667,500 um2 (release 1.1 less 15%) | 639,948 um2, 39,144 cells (`flow/synth.tcl`) |
+| cell area on the final database before fill | at most 748,600 um2 | 741,253 um2 (`scripts/cell_area.tcl` on `eco2.odb`) |
+| die at 53% starting utilization | about 2.75 mm2 | 2,698,967 um2 (2310.72 x 1168.02 um), against 2,977,539 |
+| setup at 8.51 ns (slow, 5% OCV, 3% uncertainty), hold at fast | 0 ns | setup +0.059 ns, hold +0.028 ns |
+| `clk` insertion delay and skew, at slow | at most 2.5 ns, skew within 0.35 ns | 2.469 ns, skew 0.185 ns |
+| unit clock spread | within 0.25 ns | 0.168 ns at most (`u_whiten`) |
+| unit path spread | within 1.5 ns | 0.559 ns |
+| register sinks | at most 24 | 22 |
+| SRAM clock skew | within 0.3 ns | 0.248 ns at most (`u_prev_a`, on sign-off's extraction) |
+| port budgets, clock and constraint checks | as specified | sign-off's `constrained`, `sdc`, `clocks`, `exceptions` pass |
+| DRC, LVS | clean | clean: DRC 0 violations, LVS PASS |
+| IR drop, static | within 3% | 0.066% on VSS (0.788 mV), 0.044% on VDD (chip grid at 600 um: 0.069%) |
+| power at typical on the workload | at most 58.95 mW (release 1.1) | 55.99 mW |
+| CI (`bash .ci/run`) | about 20 minutes | 8 passed, 0 failed, 664 s with an empty HOME, fresh clone of 95d9c28 (later commits change only run records, docs and the README) |
 
-The per-stage slack table is `runs/stage_slack.rst` and the sign-off figures `runs/signoff.csv` (both release 1.1's).
+The per-stage slack table is `runs/stage_slack.rst`, the sign-off figures `runs/signoff.csv` and the release excerpt
+`runs/release_2_0_excerpt.txt`, all from run `release-2.0`.
 
 ## Releases
 
@@ -48,11 +49,11 @@ The per-stage slack table is `runs/stage_slack.rst` and the sign-off figures `ru
 |---|---|---|---|---|---|---|
 | 1.0 | bfa813b | `release-1.0` | SIGNOFF PASS, `u_accum` clock skew 0.264 ns open | 2,977,539 | 54,883 | 59.10 mW |
 | 1.1 | ea870d4 | `release-1.1` | SIGNOFF PASS, nothing open | 2,977,539 | 54,883 | 58.95 mW |
-| 2.0 | - | - | not built | 2,698,967 (planned) | 39,144 | not measured |
+| 2.0 | 95d9c28 | `release-2.0` | SIGNOFF PASS, nothing open | 2,698,967 | 39,144 | 55.99 mW |
 
 Each release rebuilds from its own commit: clone, check out the commit, point `build/` at an empty folder outside the
-checkout and run `make release`. The narratives of 1.0 and 1.1 are in `runs/releases.rst`, and every run that decided
-something is in `runs/runs.csv`.
+checkout and run `make release` (release 1.1: `git checkout ea870d4`, then the same). The narratives are in
+`runs/releases.rst`, and every run that decided something is in `runs/runs.csv`.
 
 ## Use
 
@@ -73,20 +74,18 @@ The folders are `rtl/`, `tb/` (locked), `model/`, `constraints/`, `flow/`, `scri
 
 ## Open items and known weaknesses
 
-- Release 2.0: setup (-0.107 ns), hold (-0.032 ns) and insertion delay (2.504 ns) on run `area-eco-passes`. The ECO
-  times the nets that it changes without wires until they are routed again, which made its own figures (+0.108 /
-  +0.059 ns, 2.460 ns) optimistic. A second ECO round by hand (run `area-eco-second-round`) read hold +0.041 ns and
-  setup -0.044 ns at sign-off, on one register that legalization cannot upsize in place. Then `make views-update`,
-  `make signoff`, `make release` from a fresh clone, and the README and integration-note figures from that run.
-- The ECO's legalization moves upsized cells out of the full channel between the stacked lag banks (up to 290 um);
-  the ECO now runs in passes and keeps such cells from repair. The channel's density at placement is not yet limited.
+- The channel between the stacked lag banks is full at placement. The ECO places resized cells in room within 20 um,
+  made free where needed by tie cells or cells with 1 ns of slack, and keeps from repair the few cells that still move
+  further (two in the last round); the channel's density at placement is not limited.
+- The ECO times the nets that it changes without their new wires; a second round repairs the first's result on its
+  own extraction. The second round's own changes are judged only by sign-off.
 - Where its repair stops on a net whose global route misses a pin (RSZ-0074), the ECO repairs again without
   buffering.
 - ABC's area mapping moves sink counts by several sinks between runs; the synthesized netlist is held to 23, one under
   the routed limit, for the scan link.
 - The views check runs on the views' own extraction, not sign-off's, and the `func` models have no arc for the
   falling edge of `rst_n`. There is no `shift` model at the typical corner.
-- Two mutants survive the sign-off bench (numbers 8 and 108 of its draw on this commit's RTL); `make gating-rules`
-  catches both on the RTL (run record on the clock-gating rules).
+- Two mutants survive the sign-off bench (numbers 8 and 108 of its draw); `make gating-rules` catches both on the RTL
+  (run record on the clock-gating rules).
 - IR is static only, and the memories' write inputs carry delay cells at the pin for the macro's hold of up to
   1.05 ns.
