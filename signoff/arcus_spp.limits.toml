@@ -83,6 +83,7 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
+# The outline of the area-recovered netlist at 53% starting utilization (2,698,967 um2), with room for spare cells
 [[goal]]
 figure = "die_area_um2"
-max = 2977540
+max = 2750000
