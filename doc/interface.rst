@@ -114,6 +114,7 @@ STATUS:
   bank remains in the pipeline. It reads 1 while the compute side is in reset, and for the first cycles after `hresetn`.
 * BANK is the shadow bank used by the newest dwell (0 after `rst_n`).
 * PULSE_ERR and DWELL_ERR report malformed pulses and dwells since the compute side last took a configuration or was reset.
+* Bits 15:10 are reserved and read 0, like the other bits that the table does not name.
 
 All STATUS bits come from the `clk` domain through two-flop synchronizers, so they follow the compute side by two or three
 `hclk` cycles.

@@ -53,7 +53,23 @@ module spp_regs #(
   localparam logic [11:0] ADDR_COEF            = 12'h100;
 
   localparam int          COEFS    = K * K;
-  localparam logic [31:0] ID_VALUE = {16'h5350, 8'h01, 8'(K)};
+  localparam logic [15:0] ID_PART  = 16'h5350;
+
+  // REVISION
+  logic [7:0] revision;
+
+  spp_revision u_revision (
+    .revision (revision)
+  );
+
+  // RESERVED STATUS BITS
+  logic [5:0] status_reserved;   // STATUS bits 15:10
+
+  spp_reserved_bits #(
+    .WIDTH (6)
+  ) u_status_reserved (
+    .bits (status_reserved)
+  );
 
   // REQUEST SOURCE
   // A transfer whose address phase falls in a write's data phase is held for one wait state and decoded at its end,
@@ -96,11 +112,11 @@ module spp_regs #(
       end
       ADDR_STATUS[11:2]: begin
         writable = 1'b0;
-        read_data = {22'b0, status_dwell_err, status_pulse_err, 6'b0, status_bank, pending};
+        read_data = {16'b0, status_reserved, status_dwell_err, status_pulse_err, 6'b0, status_bank, pending};
       end
       ADDR_ID[11:2]: begin
         writable = 1'b0;
-        read_data = ID_VALUE;
+        read_data = {ID_PART, revision, 8'(K)};
       end
       ADDR_GATES[11:2]: begin
         read_data = {23'b0, cfg_gates_m1};
