@@ -45,7 +45,7 @@ $(FLOW)/floorplan.hash: $(FLOW)/synth.v FORCE
 $(FLOW)/pdn.hash: $(FLOW)/floorplan.odb FORCE
 	$(call hash,$< $(SETTINGS) flow/pdn.tcl,$(OPENROAD) -version)
 $(FLOW)/global.hash: $(FLOW)/pdn.odb FORCE
-	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/place_global.tcl flow/scan.tcl,$(OPENROAD) -version)
+	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/place_global.tcl flow/scan.tcl flow/spares.tcl flow/spare_spread.py,$(OPENROAD) -version)
 $(FLOW)/place.hash: $(FLOW)/global.odb FORCE
 	$(call hash,$< $(SETTINGS) $(CONSTRAINTS) flow/place.tcl,$(OPENROAD) -version)
 
@@ -99,6 +99,7 @@ place-checks: $(FLOW)/place.odb
 	CHECK_DB=$(FLOW)/place.odb CHECK_SDC=constraints/func.sdc $(CHECK_DESIGN) > $(FLOW)/logs/check_place.log 2>&1 || status=1; \
 	grep '^check_design:' $(FLOW)/logs/check_place.log || status=1; \
 	$(CHECK_FLOORPLAN) $(FLOW)/place.odb 2>&1 | grep -v ORD-0039 || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_spares.py --stage placed $(FLOW)/place.odb 2>&1 | grep -v ORD-0039 || status=1; \
 	UNIT_PATHS_DB=$(FLOW)/place.odb UNIT_PATHS_TABLE=$(FLOW)/reports/unit_paths.tsv \
 		$(OPENROAD_RUN) scripts/unit_paths.tcl > $(FLOW)/logs/unit_paths.log 2>&1 || status=1; \
 	$(PYTHON) scripts/unit_paths.py $(FLOW)/reports/unit_paths.tsv --stage placed || status=1; \
@@ -149,6 +150,10 @@ check-selftest: $(FLOW)/global.odb
 	$(call expect_failure,cut_macro_straps,CHECK_DB=$(SELFTEST)/cut_macro_straps.odb CHECK_SDC=constraints/func.sdc $(CHECK_DESIGN),VDD grid is broken)
 	$(call edited_database,flipped_long_bank)
 	$(call expect_failure,flipped_long_bank,$(CHECK_FLOORPLAN) $(SELFTEST)/flipped_long_bank.odb,u_acc_long must be R0)
+	$(call edited_database,spare_on_supply)
+	$(call expect_failure,spare_on_supply,$(OPENROAD_PYTHON) scripts/check_spares.py --stage global $(SELFTEST)/spare_on_supply.odb,on the supply net VDD)
+	$(call edited_database,moved_spare_group)
+	$(call expect_failure,moved_spare_group,$(OPENROAD_PYTHON) scripts/check_spares.py --stage global $(SELFTEST)/moved_spare_group.odb,farther than 150 um from a group)
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -186,3 +186,101 @@ clocked from its open ends) was read again against the requirements in the same 
      - The Sizes section now gives the release 2.0 figures and the adder choice. K = 3 stays the nearest to the
        estimate.
      - run record "Area recovery"
+
+Release 2.1
+-----------
+
+The plan for release 2.1 (spare groups, the revision field on tie cells, room in the lag-bank channel and the metal-only
+ECO path) was read once against the requirements by a reader who had no part in it and got only the requirements and
+the plan. Its cases are M1 to M12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A metal-only ECO adds no cell, so the channel's free sites end as filler cells. The room serves only a repair
+       before tape-out, and the partial blockage holds only in global placement, since the detailed placer keeps every
+       cell out of any placement blockage.
+     - major
+     - The plan now says that the room serves the timing ECO before tape-out and that a metal fix in the channel uses
+       its spare groups. The blockage guides global placement and is then taken out, and the channel's density is
+       measured after placement.
+     - run record "Release 2.1" (channel density at placement, ECO moves and kept cells); spare check (a group in the
+       channel)
+   * - M2
+     - Taking the channel from 63% to 50% pushes a fifth of its cells (read registers, bank select, adders) out
+       through the two open ends, up to 392 um, which the read path's 1.1 ns of wire and skew cannot take. "A fifth
+       of the sites stay free" was wrong, and the channel's size was not given.
+     - major
+     - The plan gives the channel (62 um between the macros, 38 um inside the halos) and the right share. The read
+       registers stay bound to their memory's `A_CLK` by the memory clock step and the SRAM skew check, and the room
+       is judged at placement and after routing.
+     - placement and global route of run `release-2.1`; `make sram-skew`; sign-off `slack`
+   * - M3
+     - The example ECO (STATUS bit 10) needs a net for "an accepted read of STATUS", which synthesis does not keep.
+       Building it from spares takes about 19 inputs and several groups some 200 um apart.
+     - major
+     - STATUS bits 15:10 are reserved bits on kept tie cells, so the read logic holds their select. A new bit is one
+       net moved from its tie.
+     - metal ECO rehearsal (`make eco-rehearsal`, run record "Metal ECO rehearsal"); bench `regs` (reserved bits read
+       0)
+   * - M4
+     - An AND of two separately synchronized status bits in `hclk` can see a combination that the `clk` side never
+       had, and a sticky bit would keep it.
+     - minor
+     - The plan allows only an OR of such levels in `hclk`, and an AND must be formed on the `clk` side and cross as
+       one bit. The rehearsal's ANY_ERR is an OR.
+     - specification, Spare cells and metal ECO
+   * - M5
+     - A spare register is not a scan flop, so logic that an ECO adds behind it is not covered by scan.
+     - minor
+     - Kept as planned, since the spares must stay out of the chains. The plan states the loss of coverage.
+     - not covered; listed in the README
+   * - M6
+     - A group holds 11 cells, not 10, and the area left out the `hclk` registers, with which the share can pass 1.5%.
+     - minor
+     - The group (now 12 cells with an antenna diode) and the `hclk` registers are counted, and the spare check
+       holds the share on the final database.
+     - spare check (share) on the placed and final databases
+   * - M7
+     - A group in one 35 um row puts its end cells 17 to 24 um from its centre, and a centre could fall in a halo or
+       over a macro and be moved far by legalization.
+     - minor
+     - Three short rows, centres only on free sites, and the check measures from the placed cells' centres on the
+       placed and the final database.
+     - spare check (distance, group spread)
+   * - M8
+     - A spare register in the channel clocked from the root could get a clock net across a macro, against the
+       channel's clocking from its two open ends.
+     - minor
+     - Spare registers on `clk` are sinks like any register, so the channel's clock buffers take those in the channel.
+     - tree stage log (`clock channel:` lines); sign-off `clocks`
+   * - M9
+     - A metal-only ECO cannot add antenna diodes, and a new 150 um net on a spare register's input can break the
+       antenna rule.
+     - minor
+     - An `sg13g2_antennanp` in each group, tied low, and sign-off's antenna check on the ECO's wires.
+     - spare check (content); rehearsal sign-off `antenna`
+   * - M10
+     - Rerouted nets can meet metal fill, so "the fill stays" would not hold if the block owned metal fill.
+     - minor
+     - The block carries no metal fill. Its filler cells are base layers and stay.
+     - rehearsal sign-off `frozen` (base_layers), `drc`
+   * - M11
+     - The revision ties were not said to be kept or fixed, so tie repair or legalization could replace or separate
+       them.
+     - minor
+     - The revision ties, the reserved bits' ties and their spares are kept from repair and fixed after placement.
+     - spare check (revision ties, kept and fixed)
+   * - M12
+     - A used spare register keeps its spare name, which the equivalence check cannot pair with the changed RTL's
+       register.
+     - minor
+     - The ECO renames the instance after the RTL register.
+     - rehearsal sign-off `equiv`

@@ -341,8 +341,9 @@ write. Apart from `rst_n`, a shadow bank therefore changes only at the rising `c
 the edge at which `ack` rises, and keeps its old value through the falling edge before it. The test enable of every
 gate is `scan_en`.
 
-All flops are scan flops (`sg13g2_sdfrbpq`) in nine chains: chains 0 to 7 on `clk` and chain 8 on `hclk`, so no chain
-crosses a domain. In `shift` both clocks run at 40 ns with `scan_en` and `test_mode` at 1.
+All flops of the function are scan flops (`sg13g2_sdfrbpq`) in nine chains: chains 0 to 7 on `clk` and chain 8 on
+`hclk`, so no chain crosses a domain. In `shift` both clocks run at 40 ns with `scan_en` and `test_mode` at 1. The spare
+registers (Spare cells and metal ECO) are plain `sg13g2_dfrbpq_1` flops and stay out of the chains.
 
 Floorplan
 ---------
@@ -362,10 +363,125 @@ the core. Data flow from west to east.
 * Samples enter on the west edge in bit order and moments leave on the east edge. AHB-Lite, `hclk`, `hresetn` and scan
   use the free stretch of the north edge to the west, and `clk` and `rst_n` the gap between the two north macros.
 
+The channel between `u_acc_short` and `u_acc_long` is 62 um high between the macros and 38 um inside their 12 um
+halos, over the banks' 784 um width. It holds the lag banks' read registers, the bank select and the adders of the
+read-add-write, which are the cells that the timing ECO upsizes most. At the stock density the placer filled it to 63%,
+and the ECO then found no free site near those cells. A partial placement blockage over the channel between the halos
+therefore guides global placement to about half that density, so that half of the channel's sites stay free for the
+cells that the timing ECO resizes or adds before tape-out. The detailed placer treats every placement blockage as hard,
+so the blockage is taken out once global placement has spread the cells. The channel's density is measured at
+placement, and the room is judged there (setup at slow within 5% of the period) and at global route (no overflow). The
+read registers stay at the memory pins, since the memory clock step and the SRAM clock skew check hold them to their
+memory's `A_CLK`. A metal-only fix in the channel uses its spare groups, since the free sites are filled by filler
+cells.
+
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps, which are the block's `VDD` and `VSS` pins. Metal5 straps are placed by query over each macro's Metal4 supply
 pins, which lie at a different height in each orientation. TopMetal2 is left to the chip. The static drop on each rail is
 held within 3% of the supply, fed where the chip's TopMetal2 straps cross the TopMetal1 pins.
+
+Spare cells and metal ECO
+-------------------------
+
+A fault found after tape-out must be fixable in the metal and via masks alone. The block therefore carries spare cells
+in groups spread over the core, and the revision field of the ID register comes from tie cells that a metal change can
+swap.
+
+Spare group
+~~~~~~~~~~~
+
+The content of a group follows from the fixes that this design could need. The control paths (the request decode and
+response of the AHB-Lite slave, the APPLY handshake, the sample port's pulse and dwell tags, the accumulator's bank
+select and first-pulse flags, and the moment unit's valid pipeline) are two-level logic of small gates, and the kit's
+complex gates cover a changed condition in one cell.
+
+=====================================================  ==============================  =========
+Fix                                                    Cells                           Area um2
+=====================================================  ==============================  =========
+a term added to or dropped from a condition            `sg13g2_nand2_1`,                32.7
+                                                       `sg13g2_nor2_1`,
+                                                       `sg13g2_a21oi_1`,
+                                                       `sg13g2_o21ai_1`
+an inverted or gated signal                            2 x `sg13g2_inv_1`              10.9
+                                                       (gating with the NAND or NOR)
+a changed mux select or a second data source           `sg13g2_mux2_1`                 18.1
+one more register                                      `sg13g2_dfrbpq_1` on `clk`       49.0
+a buffer on a slow or a hold-critical net              `sg13g2_buf_2`                  9.1
+an antenna diode for a long new net                    `sg13g2_antennanp`              5.4
+ties for every input above                             `sg13g2_tielo`, `sg13g2_tiehi`  14.5
+=====================================================  ==============================  =========
+
+A group holds 12 cells and 139.7 um2. A group within 150 um of an `hclk` register also holds a second
+`sg13g2_dfrbpq_1` on `hclk` (188.7 um2 in all), so that both domains can gain a register wherever they have
+registers. The `hclk` registers are the register file's, the hold registers and the synchronizers into `hclk`, which
+stand near the AHB-Lite pins in the north-west and along the configuration buses.
+
+Every data input of a spare cell is tied through the group's own tie cells, never straight to a rail, so that a metal
+change can free it: inputs to `sg13g2_tielo`, and the spare registers' `RESET_B` to `sg13g2_tielo` too, so that they
+are held in reset and their output stays at 0. The spare registers' `CLK` is the exception. It is connected to its
+domain's clock before the tree is built, so the tree builder balances it like any sink. A register with a tied clock
+would be unclocked, which the sign-off timing check refuses, and would need a new branch of the tree in the ECO.
+
+To use a spare register, an ECO connects `D` to the new logic and `RESET_B` to its domain's reset net (the `clk` side's
+synchronized reset, or `hresetn`'s buffered net), and `Q` to its loads, and renames the instance after the register
+of the changed RTL, so that the equivalence check pairs the two. A register that must sit behind a clock gate moves
+its `CLK` to that gate's leaf net, and the clock targets are then judged again. Every net that the ECO touches is
+routed again, and its setup, hold, slew and antennas are judged by sign-off on the new extraction. A spare register
+is not in a scan chain, so logic that an ECO adds behind one is not covered by scan.
+
+A condition in `hclk` formed from two status bits must not need both at once, because each bit crosses through its
+own synchronizer and `hclk` can see a combination that never existed on the `clk` side. An OR of such levels is safe,
+an AND must be formed on the `clk` side and cross as one bit.
+
+Spread
+~~~~~~
+
+The groups are spread from the placed registers, by script, after global placement and scan stitching. Every register
+must lie within 150 um (Manhattan) of a group's centre, the mean of its cells' centres. The script picks centres on a
+10 um lattice of free sites (inside a row and outside every halo and hard blockage), each time the point that reaches
+the most registers not yet within 135 um of a group, until every register is reached. The 15 um kept back covers the
+moves of detailed placement and of the tree's legalization. The lag-bank channel, the west and east port registers,
+the north edge's AHB-Lite registers and the register file are all reached by this rule, and the check names each of
+them. The cells of a group stand in three short rows at its centre and are fixed after detailed placement, which
+moves them among the cells already placed. Every cell of a group must then lie within 30 um of its centre, and each
+revision spare within 15 um of its bit's tie. The check runs on the placed and on the final database.
+
+Placed on the release 2.0 registers, the rule gives about 63 groups, or 8,800 um2 and 1.2% of the final cell area, and
+up to 1.6% if every group also held an `hclk` register. The bound is 1.5% of the standard-cell area on the final
+database, and the check holds it. The core is sized for the synthesized cells and the spares' planned 1.2% together at
+53% starting utilization, which adds about 0.6% to the outline (about 2,715,000 um2 against the bound of
+2,750,000).
+
+Spares are named `spare_<group>_<cell>`, and their tie nets `spare_<group>_low` and `spare_<group>_high`. They are
+kept from repair, resizing and removal (`set_dont_touch`), are not in the scan chains, and are in the DEF, GDS,
+netlist and LVS like every other cell.
+
+Revision field and reserved bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ID register's bits 15:8 hold the revision. They come from eight tie cells in `spp_revision`, one for each bit
+(`sg13g2_tiehi` for a 1 and `sg13g2_tielo` for a 0), which synthesis keeps as cells, so the read logic takes each bit
+from a net of its own. After placement each revision tie gets the opposite tie cell next to it, named
+`spare_revision_<bit>`, so that any revision can be set by moving each bit's net from one tie to the other in metal
+and vias. The read value is unchanged.
+
+STATUS bits 15:10 are reserved and read 0. They come from six kept `sg13g2_tielo` cells in `spp_reserved_bits`, so
+the read logic holds each bit's STATUS select already. A new status bit is then one net moved from its tie to the new
+register's output, and needs no spare gates for the address decode, which synthesis has merged into the read logic
+of every other bit. The revision ties, the reserved bits' ties and their spares are kept from repair and fixed in
+place like the spare groups.
+
+ECO path
+~~~~~~~~
+
+A metal-only ECO starts from the released final database, which make rebuilds from the released RTL and scripts. Its
+RTL and testbench change is a patch in `eco/` that make applies to a copy of the sources, and the patched RTL is
+synthesized there as the reference netlist. The ECO itself is a script on the database. It swaps revision ties,
+connects spare cells into the changed logic, destroys the wires of every net whose pins changed, routes those nets
+again incrementally, and writes the database, DEF, GDS and netlist. No cell is added, moved or removed, so the base
+layers and the filler cells stay as released. The block carries no metal fill of its own. The ECO has its own sign-off configuration, with the same locked limits, a
+`[frozen]` table that starts from the release's final database and keeps `base_layers`, `ports`, `pins`, `pin_order`
+and `outline`, and an equivalence check of its netlist against the patched RTL's synthesis.
 
 Timing targets
 --------------

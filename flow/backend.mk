@@ -108,8 +108,8 @@ backend-selftest: $(FLOW)/cts.odb
 # ROUTED CHECKS
 # The project's own scripts on the final database: the SRAM clock skew after the tree and routed (R8), the register
 # sinks of the routed netlist (R5), the per-unit worst paths on the parasitics that the skew check extracts (R4), the
-# floorplan and scan targets, the scan shift through every chain and the four-state run. Every check runs, and the
-# target fails if any of them failed.
+# floorplan and scan targets, the spare cells, the scan shift through every chain and the four-state run. Every check
+# runs, and the target fails if any of them failed.
 .PHONY: routed-checks signoff
 routed-checks: $(FLOW)/final.gds
 	@status=0; \
@@ -121,6 +121,7 @@ routed-checks: $(FLOW)/final.gds
 		$(OPENROAD_RUN) scripts/unit_paths.tcl > $(FLOW)/logs/final_unit_paths.log 2>&1 || status=1; \
 	$(PYTHON) scripts/unit_paths.py $(FLOW)/reports/final_unit_paths.tsv --stage routed || status=1; \
 	$(CHECK_FLOORPLAN) $(FLOW)/final.odb 2>&1 | grep -v ORD-0039 || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_spares.py --stage routed $(FLOW)/final.odb 2>&1 | grep -v ORD-0039 || status=1; \
 	$(MAKE) --no-print-directory scan-shift DFTSIM_DATABASE=$(FLOW)/final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state DFTSIM_DATABASE=$(FLOW)/final.odb || status=1; \
 	echo "routed-checks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \

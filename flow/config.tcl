@@ -42,6 +42,12 @@ set stack_channel 60.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_spacing 2.0
+# The partial blockage over the channel between the stacked lag banks, in percent. Global placement fills such a
+# blockage well below its figure (on release 2.0's netlist 70 gave 37%, 80 gave 42% and 90 gave 48% of the
+# channel's area), so this sets about half.
+set channel_density 90.0
+# The core is sized for the synthesized cells and the planned spare share together.
+set spare_share 0.012
 set top_signal_layer Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -65,4 +71,6 @@ set place_density 0.62
 set compute_chains 8
 set scan_row_height 20.0
 set tie_separation 5.0
+set spare_reach 135.0
+set spare_lattice 10.0
 set setup_margin 0.0

@@ -244,8 +244,8 @@ puts [format "eco: repaired before legalization, setup %.3f ns, hold %.3f ns" [s
 report_checks -path_delay max -corner slow -group_path_count 3 -format end
 # ROOM NEARBY
 # Each new or resized cell goes to the nearest free span within 20 um that takes it (flow/eco_room.tcl), where there
-# is one, or else to one that a neighbour which timing does not need there frees, so that legalization need not move
-# it far.
+# is one, so that legalization need not move it far. No neighbour is moved to make room: the floorplan leaves room in
+# the channel between the lag banks, where the rows used to be full.
 room_rows
 set near 0
 set placed_cells 0
@@ -258,15 +258,9 @@ foreach inst [$block getInsts] {
     if {$place ne ""} {
         room_place $name $place [[$inst getMaster] getName]
         incr near
-        continue
-    }
-    set evicted [room_make $name [[$inst getMaster] getName]]
-    if {$evicted ne ""} {
-        puts "eco: $evicted moved to make room for $name"
-        incr near
     }
 }
-puts "eco: $near of $placed_cells new or resized cells placed within 20 um, in a free span or one made free"
+puts "eco: $near of $placed_cells new or resized cells placed within 20 um, in a free span"
 # The cells that keep their master are locked, so that legalization moves only the new and resized ones.
 set placed {}
 foreach inst [$block getInsts] {

@@ -35,7 +35,7 @@ foreach lib [[ord::get_db] getLibs] {
         set row_height [expr {double([$found getHeight]) / $dbu}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_area [expr {($cell_area * (1.0 + $spare_share) + $macro_area) / $core_utilization}]
 set core_height [expr {round(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
@@ -114,6 +114,14 @@ foreach {name x y orientation} $plan {
 }
 block_area [expr {$west_x + $macro_width}] $north_y $east_x $core_top
 block_area [expr {$west_x + $macro_width}] $south_y $east_x [expr {$south_y + $macro_height}]
+
+# LAG-BANK CHANNEL
+# A partial blockage between the halos of the two lag banks holds the channel's cell density, so that the timing
+# ECO can resize and add cells there without moving their neighbours.
+set channel [odb::dbBlockage_create $block [expr {round($east_x * $dbu)}] \
+    [expr {round(($south_y + $macro_height + $macro_halo) * $dbu)}] \
+    [expr {round(($east_x + $macro_width) * $dbu)}] [expr {round(($stacked_y - $macro_halo) * $dbu)}]]
+$channel setMaxDensity $channel_density
 
 # ROWS
 # The rows, and so the grid's Metal1 followpin rails, stop a halo short of each macro. Rows run through the macros,

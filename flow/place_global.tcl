@@ -13,22 +13,49 @@ foreach {layer adjustment} $routing_adjustments {
 }
 
 # GLOBAL PLACEMENT
+# The detailed placer keeps every cell out of a partial blockage, so the lag-bank channel's blockage from the
+# floorplan is taken out once global placement has spread the cells.
 global_placement -density $place_density -routability_driven -timing_driven
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # SCAN CHAINS
 source flow/scan.tcl
 
 # TIE CELLS
-# Each tie cell is copied next to its loads, since one tie net across the core would be a long, slow net.
+# Each tie cell is copied next to its loads, since one tie net across the core would be a long, slow net. The
+# revision ties and the reserved STATUS bits' ties are kept as they are, one for each bit, so that a metal change can
+# move a bit's net.
+set kept_ties {u_regs.u_revision.u_bit_* u_regs.u_status_reserved.g_bit*}
+foreach tie [$block getInsts] {
+    foreach pattern $kept_ties {
+        if {[string match $pattern [$tie getName]]} {
+            $tie setDoNotTouch 1
+        }
+    }
+}
 foreach tie [list $tie_low $tie_high] {
     set library [get_name [get_property [lindex [get_lib_cells [lindex $tie 0]] 0] library]]
     repair_tie_fanout -separation $tie_separation $library/[lindex $tie 0]/[lindex $tie 1]
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # LEGALIZATION
-# The ties and the timing-driven buffers land on the rows here, so that the checks after this stage see a legal
-# placement.
+# The ties, the spares and the timing-driven buffers land on the rows here, so that the checks after this stage see a
+# legal placement. The spares are then fixed where they stand.
 detailed_placement
+foreach inst [$block getInsts] {
+    foreach pattern [concat spare_* $kept_ties] {
+        if {[string match $pattern [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
 
 # SUPPLY PINS
 # Cells added since the grid was built (ties, repair buffers) join the supply nets here.

@@ -23,13 +23,14 @@ def settings(path):
     return values
 
 
-def synthesized_area(path):
+def synthesized_area(path, spare_share):
+    """The synthesized cells with the planned spare share, and the macros, that the core is sized for."""
     values = {}
     with open(path) as handle:
         for line in handle:
             name, value = line.split()
             values[name] = float(value)
-    return values["cell_area_without_buffers_um2"] + values["macro_area_um2"]
+    return values["cell_area_without_buffers_um2"] * (1.0 + spare_share) + values["macro_area_um2"]
 
 
 class Check:
@@ -63,7 +64,7 @@ def outline(block, check, config, area):
     target = float(config["core_utilization"])
     check.expect(abs(target - 0.53) < 1e-9, f"outline: the flow sizes the core for {target:.2f}, not 0.53")
     check.expect(abs(starting - target) < TOLERANCE,
-                 f"outline: synthesized cells and macros fill {100 * starting:.1f}% of the core, not {100 * target:.0f}%")
+                 f"outline: synthesized cells, spare share and macros fill {100 * starting:.1f}% of the core, not {100 * target:.0f}%")
     return width, height, starting
 
 
@@ -287,7 +288,8 @@ def main():
     block = db.getChip().getBlock()
     check = Check()
 
-    width, height, starting = outline(block, check, config, synthesized_area(arguments.synth_report))
+    area = synthesized_area(arguments.synth_report, float(config["spare_share"]))
+    width, height, starting = outline(block, check, config, area)
     found = memories(block, check)
     macro_plan(block, check, found, config)
     keep_outs(block, check, found, config)

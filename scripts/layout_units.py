@@ -17,10 +17,11 @@ UNITS = (
     ("u_config_sync", "configuration sync", 0x8a6a4a),
     ("u_regs", "AHB-Lite registers", 0xe070c0),
 )
+SPARE = ("spare", "spare groups", 0x00e5ff)
 CLOCK = ("clock", "clock tree", 0x202020)
 BUFFER = ("buffer", "buffers: repair, hold, ports", 0x9aa0a8)
 OTHER = ("other", "other", 0xc8c8c8)
-CLASSES = UNITS + (CLOCK, BUFFER, OTHER)
+CLASSES = UNITS + (SPARE, CLOCK, BUFFER, OTHER)
 UNIT_NAMES = {unit for unit, _, _ in UNITS}
 
 SKIPPED_MASTERS = re.compile(r"sg13g2_(fill|decap)")
@@ -105,7 +106,9 @@ for name, (master, x, y, orient) in components.items():
         macros[name] = (master, x, y, orient)
         continue
     prefix = name.split(".")[0]
-    if prefix in UNIT_NAMES:
+    if name.startswith("spare_"):
+        labels[name] = "spare"
+    elif prefix in UNIT_NAMES:
         labels[name] = prefix
     elif CLOCK_NAMES.match(name):
         labels[name] = "clock"
@@ -148,7 +151,7 @@ for name, label in labels.items():
 counts = Counter(labels.values())
 print("layout_units: " + ", ".join(f"{name} {counts[name]}" for name, _, _ in CLASSES))
 # A unit that no cell names any more would drop out of the picture unseen.
-missing = [unit for unit, _, _ in UNITS if not counts[unit]]
+missing = [unit for unit, _, _ in UNITS + (SPARE,) if not counts[unit]]
 if missing or not macros or not nets:
     # KLayout ends with status 0 on SystemExit, so the status is set here.
     print(f"layout_units: {layout} gives no cells of {missing or 'macros or nets'}", file=sys.stderr)
