@@ -36,6 +36,9 @@ GROUP_NAME = re.compile(r"spare_(0|[1-9][0-9]*)_(\w+)$")
 REVISION_NAME = re.compile(r"spare_revision_(0|[1-9][0-9]*)$")
 REVISION_TIE = "u_regs.u_revision.u_bit_{}"
 REVISION_BITS = 8
+# The database keeps the generate block's brackets escaped in the instance name.
+RESERVED_TIE = "u_regs.u_status_reserved.g_bit\\[{}\\].u_tie"
+RESERVED_BITS = 6
 SHORT_BANK = "u_accum.u_acc_short.u_macro"
 LONG_BANK = "u_accum.u_acc_long.u_macro"
 
@@ -190,6 +193,18 @@ def names(block, check):
                 check.fail(f"{spare.getName()} drives {iterm.getNet().getName()}, its output must be free")
         gap = straight(centre(spare), centre(tie), block.getDbUnitsPerMicron())
         check.expect(gap <= REVISION_RADIUS, f"{spare.getName()} is {gap:.1f} um from {tie.getName()}")
+
+    for bit in range(RESERVED_BITS):
+        tie = block.findInst(RESERVED_TIE.format(bit))
+        if not check.expect(tie is not None, f"reserved STATUS bit tie {RESERVED_TIE.format(bit)} is missing"):
+            continue
+        check.expect(tie.getMaster().getName() == "sg13g2_tielo", f"{tie.getName()} is not sg13g2_tielo")
+        ties[f"reserved {bit}"] = tie
+        net = tie.findITerm("L_LO").getNet() if tie.getMaster().getName() == "sg13g2_tielo" else None
+        if check.expect(net is not None, f"reserved tie {tie.getName()} drives no net"):
+            check.expect(drivers(net) == [tie.getName()], f"reserved net {net.getName()} is driven by "
+                                                          f"{', '.join(drivers(net))}, not {tie.getName()} alone")
+            check.expect(loads(net), f"reserved net {net.getName()} has no load")
 
     hclk_groups = sum(1 for cells in groups.values() if "flop_hclk" in cells)
     cells = sum(len(cells) for cells in groups.values())
@@ -405,12 +420,12 @@ def kept(check, groups, revision, ties, stage):
     flagged = 0
     for inst in spares + list(ties.values()):
         flagged += check.expect(inst.isDoNotTouch(), f"{inst.getName()} is not dont-touch")
-    fixed = sum(1 for inst in spares if inst.isFixed())
+    fixed = sum(1 for inst in spares + list(ties.values()) if inst.isFixed())
     if stage != "global":
-        for inst in spares:
+        for inst in spares + list(ties.values()):
             check.expect(inst.isFixed(), f"{inst.getName()} is {inst.getPlacementStatus()}, not FIXED")
-    check.report("kept", f"{flagged} of {len(spares) + len(ties)} spares and revision ties dont-touch, "
-                         f"{fixed} of {len(spares)} spares FIXED")
+    check.report("kept", f"{flagged} of {len(spares) + len(ties)} spares, revision and reserved ties dont-touch, "
+                         f"{fixed} FIXED")
 
 
 def main():

@@ -78,11 +78,11 @@ names = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "
 reason = "only the ID register has bits above 15, and these bits of its constant 0x5350 are 0, so they always read 0"
 
 # OUTLINE
-# Release 2.0's outline, 2310.72 x 1168.02 um, from the area-recovered netlist at 53% starting utilization (run record
-# "Area recovery"). The specification's own bound, release 1.1's outline, stays in the limits.
+# Release 2.1's outline, 2325.60 x 1171.80 um, from the synthesized cells with the planned spare share at 53% starting
+# utilization (run record "Release 2.1"). The specification's own bound stays in the limits.
 [[goal]]
 figure = "die_area_um2"
-max = 2698968
+max = 2725139
 
 # SCAN
 [[inserted]]
