@@ -92,6 +92,7 @@ flow-ci: $(FLOW)/global.odb
 		grep '^check_design:' $(FLOW)/logs/check_$$mode.log || status=1; \
 	done; \
 	$(CHECK_FLOORPLAN) $(FLOW)/global.odb 2>&1 | grep -v ORD-0039 || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_spares.py --stage global $(FLOW)/global.odb 2>&1 | grep -v ORD-0039 || status=1; \
 	exit $$status
 
 place-checks: $(FLOW)/place.odb

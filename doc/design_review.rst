@@ -259,8 +259,9 @@ the plan. Its cases are M1 to M12.
      - A spare register in the channel clocked from the root could get a clock net across a macro, against the
        channel's clocking from its two open ends.
      - minor
-     - Spare registers on `clk` are sinks like any register, so the channel's clock buffers take those in the channel.
-     - tree stage log (`clock channel:` lines); sign-off `clocks`
+     - The spare registers' clocks are tied low, since on the tree the spares drew 0.85 mW. An ECO that uses one in
+       the channel connects it to a leaf net of the channel's own branches.
+     - spare check (ties); run record "Release 2.1" (power with the spares on the tree and tied)
    * - M9
      - A metal-only ECO cannot add antenna diodes, and a new 150 um net on a spare register's input can break the
        antenna rule.

@@ -232,6 +232,36 @@ which lowers the drop 2.6 times under default activity. The feed points matter l
 activity read 1.71% fed at the pins and 1.82% at the 150 um crossings. The 3.30% belongs to an older placement; the
 same method on today's placed database reads 1.66%.
 
+Spare cells and metal ECO
+-------------------------
+
+The macro can take a fix in the metal and via masks alone. Its spare cells stand in 64 groups spread over the core,
+so that every register lies within 150 um of one (at most 141.4 um on release 2.1). Each group has a `sg13g2_nand2_1`,
+`sg13g2_nor2_1`, `sg13g2_a21oi_1`, `sg13g2_o21ai_1`, two `sg13g2_inv_1`, a `sg13g2_mux2_1`, a `sg13g2_buf_2`, an
+`sg13g2_antennanp`, an `sg13g2_dfrbpq_1` for `clk` and its own `sg13g2_tielo` and `sg13g2_tiehi`. The 10 groups near
+`hclk` registers have a second register for `hclk`. Together with the revision spares they take 9,489 um2, 1.25% of the
+final cell area.
+
+=====================================  ==============================================================================
+Item                                   Rule
+=====================================  ==============================================================================
+names                                  `spare_<group>_<cell>`, tie nets `spare_<group>_low` and `spare_<group>_high`
+inputs                                 on the group's `sg13g2_tielo` through `spare_<group>_low`, `RESET_B` and `CLK` too
+outputs                                unconnected
+spare register clock                   tied low, off the tree; an ECO connects it to a nearby leaf with under 8 sinks
+scan                                   not in any chain
+placement                              fixed, kept from repair, resizing and removal
+revision (ID bits 15:8)                a kept tie cell for each bit, with the opposite tie `spare_revision_<bit>` beside it
+reserved STATUS bits 15:10             a kept `sg13g2_tielo` for each bit, read through the STATUS select
+=====================================  ==============================================================================
+
+A metal ECO starts from the released final database and changes only wires and vias. It moves a revision bit's net to
+the opposite tie, connects spare gates and registers into the changed logic, renames a used spare register after the
+changed RTL's register, and routes the touched nets again. A new STATUS bit takes the place of a reserved bit's tie.
+Its own sign-off configuration compares the result with the release under a `[frozen]` table (base layers, ports,
+pins, pin order and outline). The rehearsal on release 2.1 (run record "Metal ECO rehearsal", `make eco-rehearsal`) is
+not a release. A register taken from the spares is not scanned.
+
 What the chip must check
 ------------------------
 

@@ -405,29 +405,31 @@ a term added to or dropped from a condition            `sg13g2_nand2_1`,        
 an inverted or gated signal                            2 x `sg13g2_inv_1`              10.9
                                                        (gating with the NAND or NOR)
 a changed mux select or a second data source           `sg13g2_mux2_1`                 18.1
-one more register                                      `sg13g2_dfrbpq_1` on `clk`       49.0
+one more register                                      `sg13g2_dfrbpq_1` for `clk`      49.0
 a buffer on a slow or a hold-critical net              `sg13g2_buf_2`                  9.1
 an antenna diode for a long new net                    `sg13g2_antennanp`              5.4
 ties for every input above                             `sg13g2_tielo`, `sg13g2_tiehi`  14.5
 =====================================================  ==============================  =========
 
 A group holds 12 cells and 139.7 um2. A group within 150 um of an `hclk` register also holds a second
-`sg13g2_dfrbpq_1` on `hclk` (188.7 um2 in all), so that both domains can gain a register wherever they have
+`sg13g2_dfrbpq_1`, for `hclk` (188.7 um2 in all), so that both domains can gain a register wherever they have
 registers. The `hclk` registers are the register file's, the hold registers and the synchronizers into `hclk`, which
 stand near the AHB-Lite pins in the north-west and along the configuration buses.
 
-Every data input of a spare cell is tied through the group's own tie cells, never straight to a rail, so that a metal
-change can free it: inputs to `sg13g2_tielo`, and the spare registers' `RESET_B` to `sg13g2_tielo` too, so that they
-are held in reset and their output stays at 0. The spare registers' `CLK` is the exception. It is connected to its
-domain's clock before the tree is built, so the tree builder balances it like any sink. A register with a tied clock
-would be unclocked, which the sign-off timing check refuses, and would need a new branch of the tree in the ECO.
+Every input of a spare cell is tied through the group's own tie cells, never straight to a rail, so that a metal
+change can free it. All go to `sg13g2_tielo`, the spare registers' `D`, `RESET_B` and `CLK` too, so that a spare
+register is held in reset with its output at 0 and its clock still. A tied clock keeps the spares off the tree: the
+first run of this plan had the spare registers on their domains' trees as sinks, and they drew 0.85 mW of clock and
+register power on the workload (1.5% of the block). Sign-off's timing checks take a register with a tied clock as
+untimed, and our own design check leaves the spare registers' clock pins out of its unclocked list.
 
-To use a spare register, an ECO connects `D` to the new logic and `RESET_B` to its domain's reset net (the `clk` side's
-synchronized reset, or `hresetn`'s buffered net), and `Q` to its loads, and renames the instance after the register
-of the changed RTL, so that the equivalence check pairs the two. A register that must sit behind a clock gate moves
-its `CLK` to that gate's leaf net, and the clock targets are then judged again. Every net that the ECO touches is
-routed again, and its setup, hold, slew and antennas are judged by sign-off on the new extraction. A spare register
-is not in a scan chain, so logic that an ECO adds behind one is not covered by scan.
+To use a spare register, an ECO connects `CLK` to a leaf net of its domain's tree near the group that drives fewer
+than eight sinks (the library's fanout limit), `D` to the new logic, `RESET_B` to its domain's reset net (the `clk`
+side's synchronized reset, or `hresetn`'s buffered net) and `Q` to its loads, and renames the instance after the
+register of the changed RTL, so that the equivalence check pairs the two. A register that must sit behind a clock
+gate takes that gate's leaf net. The clock targets are then judged again with the new sink. Every net that the ECO
+touches is routed again, and its setup, hold, slew and antennas are judged by sign-off on the new extraction. A spare
+register is not in a scan chain, so logic that an ECO adds behind one is not covered by scan.
 
 A condition in `hclk` formed from two status bits must not need both at once, because each bit crosses through its
 own synchronizer and `hclk` can see a combination that never existed on the `clk` side. An OR of such levels is safe,

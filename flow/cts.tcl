@@ -25,15 +25,7 @@ detailed_placement
 
 # CLOCK TREE
 # The library's fanout limit of 8 holds for clock nets too, so each leaf buffer drives at most 8 sinks and the
-# trunk is buffered every 100 um. The spare registers are sinks like any other, so their keep is lifted while the
-# tree is built, since no buffer can be put before a kept pin.
-set spare_registers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_*_flop_* [$inst getName]]} {
-        $inst setDoNotTouch 0
-        lappend spare_registers $inst
-    }
-}
+# trunk is buffered every 100 um.
 feed_channels_from_ends clk sg13g2_buf_2
 set_wire_rc -clock -layer Metal4
 repair_clock_inverters
@@ -41,9 +33,6 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
     -repair_clock_nets -apply_ndr none
 balance_clock_tree clk
-foreach inst $spare_registers {
-    $inst setDoNotTouch 1
-}
 
 # LEGALIZATION
 detailed_placement

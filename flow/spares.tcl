@@ -1,7 +1,7 @@
 # SPARE GROUPS
 # Groups are spread from the placed registers (specification, "Spare cells and metal ECO"). Each group's cells stand
-# in rows at its centre, every data input on the group's own tie cells, and each spare register's clock on its
-# domain's clock port net, so that the tree takes it as a sink.
+# in rows at its centre, with every input on the group's own low tie. The spare registers' clocks are tied too: on the
+# tree they drew 0.85 mW on the workload (run record "Release 2.1").
 set dbu [$block getDbUnitsPerMicron]
 set spare_dir $build/spares
 file mkdir $spare_dir
@@ -105,8 +105,6 @@ set group_rows {
     {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 antenna sg13g2_antennanp tielo sg13g2_tielo tiehi sg13g2_tiehi}
     {flop_hclk sg13g2_dfrbpq_1}
 }
-set clock_net(clk) [[$block findBTerm clk] getNet]
-set clock_net(hclk) [[$block findBTerm hclk] getNet]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_area 0.0
 set group_count 0
@@ -140,10 +138,7 @@ while {[gets $groups line] >= 0} {
     [$member(tiehi) findITerm L_HI] connect $high
     foreach {suffix cell} $cells {
         foreach iterm [$cell getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "CLK"} {
-                $iterm connect $clock_net([string range $suffix 5 end])
-            } else {
+            if {[$iterm isInputSignal]} {
                 $iterm connect $low
             }
         }

@@ -34,6 +34,31 @@ On the final database the share is 1.25% (9,489 of 760,170 um2), and every other
 Legalization moved a group's register up to 24.3 um from its centre and one revision spare 10.4 um from its tie, so
 the check allows 30 um and 15 um.
 
+Spare registers on the tree
+---------------------------
+
+In run ``spares-channel`` the 74 spare registers were sinks of their domains' trees, as the plan first had it.
+Sign-off passed every check that was run on its final database (``--only`` all but lock, design, bench, coverage,
+mutants, size, drc, lvs and the project checks; folder ``build/signoff-pre``), but the workload's power at typical
+read 56.86 mW against release 2.0's 55.99 mW, 1.6% more where 1% is allowed:
+
+=========================  ============  ==================
+Power, typical, workload   Release 2.0   ``spares-channel``
+=========================  ============  ==================
+total                      55.985 mW     56.860 mW
+clock network              10.365 mW     10.788 mW
+sequential cells           15.923 mW     16.355 mW
+combinational cells        12.696 mW     12.716 mW
+memories                   17.002 mW     17.001 mW
+=========================  ============  ==================
+
+The 0.85 mW came from the spare registers' clock pins and the tree's new branches to them, and sign-off's clock skew
+figure rose from 0.185 to 0.304 ns. We tied the spare registers' clocks to their groups' low ties instead. On a copy of
+the final database with the 74 clock pins moved to the ties (not a flow run), ``signoff --only
+constrained,clocks,structure,slack,electrical`` passed all five checks, and ``scripts/check_design.tcl`` passed once
+it leaves the spare registers' clock pins out of its unclocked list. The next run (``spares-tied``, below) builds the
+tied clocks from global placement on.
+
 Channel and ECO, before and after
 ---------------------------------
 

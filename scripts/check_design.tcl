@@ -20,6 +20,23 @@ foreach line [split $messages "\n"] {
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
 set messages [string trim [utl::teeStringEnd]]
+# The spare registers' clocks are tied low on purpose (specification, "Spare cells and metal ECO"), and
+# scripts/check_spares.py holds them to their ties, so their pins leave the unclocked list. Any other unclocked pin
+# keeps the warning.
+set lines {}
+set spare_clocks 0
+foreach line [split $messages "\n"] {
+    if {[regexp {^\s*spare_\d+_flop_h?clk/CLK$} $line]} {
+        incr spare_clocks
+    } else {
+        lappend lines $line
+    }
+}
+set lines [lmap line $lines {
+    if {[regexp {There are (\d+) unclocked register/latch pins} $line - count] && $count == $spare_clocks} continue
+    set line
+}]
+set messages [string trim [join $lines "\n"]]
 if {$messages ne ""} {
     foreach line [lrange [split $messages "\n"] 0 19] {
         lappend failures "check_setup: $line"

@@ -23,11 +23,10 @@ GROUP_CELLS = {
     "tiehi": "sg13g2_tiehi",
 }
 OPTIONAL_CELLS = {"flop_hclk": "sg13g2_dfrbpq_1"}
-CLOCKS = {"flop_clk": "clk", "flop_hclk": "hclk"}
+REGISTERS = ("flop_clk", "flop_hclk")
 TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 OPPOSITE_TIE = {"sg13g2_tielo": "sg13g2_tiehi", "sg13g2_tiehi": "sg13g2_tielo"}
-TIED_LOW = ("D", "RESET_B")
-CLOCK_CELLS = ("sg13g2_buf_", "sg13g2_inv_")
+TIED_LOW = ("D", "RESET_B", "CLK")
 REGISTER_CELLS = "sg13g2_*df*"
 SCAN_CELLS = "sg13g2_sdf*"
 FILL_CELLS = "sg13g2_fill_*"
@@ -118,27 +117,6 @@ def every_spare(groups, revision):
 def signal_pins(inst, direction):
     return [iterm for iterm in inst.getITerms()
             if iterm.getMTerm().getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getIoType() == direction]
-
-
-def clock_root(net):
-    """The input port that a clock net comes from, through buffers and inverters only, or where the trace stopped."""
-    for _ in range(64):
-        if net is None:
-            return "an unconnected pin"
-        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-        if ports:
-            return ports[0]
-        sources = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(sources) != 1:
-            return f"net {net.getName()} with {len(sources)} drivers"
-        inst = sources[0].getInst()
-        if not inst.getMaster().getName().startswith(CLOCK_CELLS):
-            return f"{inst.getName()} ({inst.getMaster().getName()})"
-        inputs = signal_pins(inst, "INPUT")
-        if len(inputs) != 1:
-            return f"{inst.getName()} ({inst.getMaster().getName()})"
-        net = inputs[0].getNet()
-    return "a loop of buffers"
 
 
 # NAMES AND CONTENT
@@ -315,14 +293,11 @@ def input_fault(iterm, cell, group, tie_nets):
     """Why a spare input is not held as the rule wants, or an empty string."""
     pin = iterm.getMTerm().getName()
     net = iterm.getNet()
-    if cell in CLOCKS and pin == "CLK":
-        root = clock_root(net)
-        return "" if root == CLOCKS[cell] else f"is clocked from {root}, not {CLOCKS[cell]}"
     if net is None:
         return "is unconnected"
     if is_supply(net):
         return f"is on the supply net {net.getName()}"
-    wanted = ["tielo"] if cell in CLOCKS and pin in TIED_LOW else ["tielo", "tiehi"]
+    wanted = ["tielo"] if cell in REGISTERS and pin in TIED_LOW else ["tielo", "tiehi"]
     if any(tie_nets.get(tie) == net for tie in wanted):
         return ""
     return (f"is on {net.getName()} (driven by {', '.join(drivers(net)[:2]) or 'nothing'}), "
@@ -362,7 +337,7 @@ def ties(check, groups):
                 sinks = loads(net)
                 check.expect(not sinks, f"{inst.getName()}/{iterm.getMTerm().getName()} drives {net.getName()}, "
                                         f"which reaches {', '.join(sinks[:3])}")
-    check.report("ties", f"{held} of {inputs} spare inputs on their group's ties or their clock")
+    check.report("ties", f"{held} of {inputs} spare inputs on their group's ties")
 
 
 # NO SCAN
