@@ -164,3 +164,4 @@ include flow/backend.mk
 include flow/signoff_checks.mk
 include flow/views.mk
 include flow/gating_rules.mk
+include flow/eco_rehearsal.mk

@@ -283,5 +283,6 @@ the plan. Its cases are M1 to M12.
      - A used spare register keeps its spare name, which the equivalence check cannot pair with the changed RTL's
        register.
      - minor
-     - The ECO renames the instance after the RTL register.
+     - None needed: the equivalence check pairs renamed registers by their logic, and the rehearsal's
+       `spare_32_flop_hclk` was paired with the patched RTL's `any_error_q` under its spare name.
      - rehearsal sign-off `equiv`

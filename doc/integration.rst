@@ -196,6 +196,8 @@ because the block's TopMetal1 straps are wide and close:
 ===========================================  ==============  ==============  ===================================
 Chip straps (feed points per net)            VDD             VSS             Run
 ===========================================  ==============  ==============  ===================================
+150 um (616 VDD, 539 VSS), as signed off     0.054%          0.071%          `release-2.1`
+600 um (154)                                 0.076%          0.070%          `spares-tied` (2.1 die)
 150 um (608 VDD, 532 VSS), as signed off     0.044%          0.066%          `release-2.0` (2.0 die)
 600 um (152)                                 0.069%          0.065%          `area-eco-rounds` (2.0 die)
 150 um (640), as signed off                  0.041%          0.044%          `unit-balance` (1.1 die)
@@ -207,7 +209,10 @@ outermost block strap, west and east (16)    1.712%          1.770%          `fi
 two points at the southern corners (2)       4.805% (fails)  4.084% (fails)  `final-eco`
 ===========================================  ==============  ==============  ===================================
 
-The release 2.0 rows are at the workload's 55.99 mW on the 2310.72 x 1168.02 um die: sign-off's own run, and
+The release 2.1 rows are at the workload's 55.93 mW on the 2325.60 x 1171.80 um die: sign-off's own run, and
+`make chip-grid-ir` on run `spares-tied`'s final database, whose DEF the release rebuilt (folder
+`build/chip-grid-600`; VDD 0.906 mV, VSS 0.844 mV). The release 2.0 rows are at the workload's 55.99 mW on the
+2310.72 x 1168.02 um die: sign-off's own run, and
 `make chip-grid-ir` at commit 95d9c28 on run `area-eco-rounds`' final database (folder `build/chip-grid-600`; VDD
 0.832 mV, VSS 0.785 mV), which is byte-equal to the release's. The other rows are release 1.1's, on its larger die.
 Each run is `signoff run signoff/chip_grid.toml --only power,ir` at the workload's 58.95 to 59.10 mW, with feed points
@@ -218,7 +223,7 @@ is on the final database of run `unit-balance`: 0.062% (0.744 mV) on VDD and 0.0
 points a net, at 58.95 mW, the same as on run `balanced-tree`'s database.
 
 We therefore ask the chip for TopMetal2 straps of each net at 600 um or less, crossing every block strap, which keeps
-the block under 0.07% and leaves nearly all of the budget to the chip, since the two levels' drops add. On release
+the block under 0.08% and leaves nearly all of the budget to the chip, since the two levels' drops add. On release
 1.1's die the block's own 3% still held at one strap pair per net, and even when only the outermost block strap of
 each net was fed on the west and east edges (1.71% VDD, 1.77% VSS); two feed points at the southern corners broke it
 (4.81% VDD). Those sparser cases were not run on the 2.0 die.
@@ -256,8 +261,8 @@ reserved STATUS bits 15:10             a kept `sg13g2_tielo` for each bit, read 
 =====================================  ==============================================================================
 
 A metal ECO starts from the released final database and changes only wires and vias. It moves a revision bit's net to
-the opposite tie, connects spare gates and registers into the changed logic, renames a used spare register after the
-changed RTL's register, and routes the touched nets again. A new STATUS bit takes the place of a reserved bit's tie.
+the opposite tie, connects spare gates and registers into the changed logic, joins a used spare register's clock to
+a nearby leaf net, and routes the touched nets again. A new STATUS bit takes the place of a reserved bit's tie.
 Its own sign-off configuration compares the result with the release under a `[frozen]` table (base layers, ports,
 pins, pin order and outline). The rehearsal on release 2.1 (run record "Metal ECO rehearsal", `make eco-rehearsal`) is
 not a release. A register taken from the spares is not scanned.

@@ -425,9 +425,9 @@ untimed, and our own design check leaves the spare registers' clock pins out of 
 
 To use a spare register, an ECO connects `CLK` to a leaf net of its domain's tree near the group that drives fewer
 than eight sinks (the library's fanout limit), `D` to the new logic, `RESET_B` to its domain's reset net (the `clk`
-side's synchronized reset, or `hresetn`'s buffered net) and `Q` to its loads, and renames the instance after the
-register of the changed RTL, so that the equivalence check pairs the two. A register that must sit behind a clock
-gate takes that gate's leaf net. The clock targets are then judged again with the new sink. Every net that the ECO
+side's synchronized reset, or `hresetn`'s buffered net) and `Q` to its loads. The instance keeps its spare name,
+since sign-off's equivalence check pairs renamed registers by their logic (run record "Metal ECO rehearsal"). A
+register that must sit behind a clock gate takes that gate's leaf net. The clock targets are then judged again with the new sink. Every net that the ECO
 touches is routed again, and its setup, hold, slew and antennas are judged by sign-off on the new extraction. A spare
 register is not in a scan chain, so logic that an ECO adds behind one is not covered by scan.
 

@@ -59,10 +59,44 @@ constrained,clocks,structure,slack,electrical`` passed all five checks, and ``sc
 it leaves the spare registers' clock pins out of its unclocked list. The next run (``spares-tied``, below) builds the
 tied clocks from global placement on.
 
+Run ``spares-tied`` (commit 662861a, build-22)
+----------------------------------------------
+
+The same netlist and placement with the spare registers' clocks tied, from synthesis to GDS in 50 minutes (detailed
+route 860 s, the two ECO rounds 240 s and 52 s). Placement is identical to ``spares-channel``'s, since the clocks are
+not connected until the tree. The flow's own timing read, at slow:
+
+=======================  =============  ==============
+Stage                    Setup          Hold (fast)
+=======================  =============  ==============
+tree, repaired           +0.111 ns      +0.061 ns
+global route             -0.015 ns      +0.051 ns
+routed, before the ECO   -0.284 ns      +0.057 ns
+final                    +0.413 ns      +0.049 ns
+=======================  =============  ==============
+
+Global route had no overflow (0 / 0 / 0). The first ECO round took the routed database from -0.284 ns to -0.037 ns by
+making five memory hold cells smaller and to +0.162 ns with its setup repair. All 6 new or resized cells found a free
+span within 20 um, and none was kept from the repair. The second round had nothing to repair. The latest register's clock
+arrived at 2.433 ns on the ECO's extraction, within the trim's ceiling of 2.47 ns, so the trim changed nothing.
+
+``signoff run --only`` on its final database, every check but lock, design, bench, coverage, mutants, gatesim, size,
+rtl, drc, lvs and the project checks (folder ``build/signoff-pre``): 18 of 18 PASS. Setup +0.163 ns, hold +0.057 ns,
+55.93 mW at typical on the workload (clock network 10.24 mW, sequential cells 15.92 mW), IR drop 0.071% on VSS and
+0.054% on VDD, sign-off's clock skew figure 0.262 ns. The 786 spares and the 14 kept ties draw 0.09 uW together
+(sign-off's per-instance power table), their leakage. ``make routed-checks`` passed, with the spare check::
+
+    check_spares: share: ok, spares 9489.3 um2 of 762697.6 um2 standard cells, 1.24%
+    check_spares: ties: ok, 1310 of 1310 spare inputs on their group's ties
+    check_spares: PASS
+
+``make chip-grid-ir`` with the chip's straps at 600 um read 0.070% on VSS and 0.076% on VDD.
+
 Channel and ECO, before and after
 ---------------------------------
 
-Release 2.0's figures are from run ``area-eco-rounds`` (the release's database), this run's from ``spares-channel``.
+Release 2.0's figures are from run ``area-eco-rounds`` (the release's database), release 2.1's from
+``spares-tied``, whose final DEF the release rebuilt (section Release below).
 The channel is the box between the two lag banks' 12 um halos (784.5 x 37.9 um).
 
 ======================================================  ======================  ======================
@@ -74,18 +108,18 @@ setup at slow after placement, before the tree          -0.126 ns               
 global route overflow                                   0                       0
 ECO round 1: passes, cells kept from repair             4, 11                   1, 0
 ECO round 1: neighbours moved to make room              8                       0 (no longer done)
-ECO round 1: new or resized cells placed within 20 um   18 of 20                3 of 11
+ECO round 1: new or resized cells placed within 20 um   18 of 20                6 of 6
 ECO round 2: passes, cells kept from repair             2, 2                    1, 0
 ECO round 2: neighbours moved to make room              2                       0
-ECO round 2: new or resized cells placed within 20 um   10 of 13                0 of 2
-setup, hold at sign-off (``--only slack``)              +0.059, +0.028 ns       +0.138, +0.055 ns
+ECO round 2: new or resized cells placed within 20 um   10 of 13                none to place
+setup, hold at sign-off                                 +0.059, +0.028 ns       +0.163, +0.057 ns
 ======================================================  ======================  ======================
 
-The cells that found no span within 20 um are the memories' hold delay cells (``eco_memory_hold_*``), new cells at
-the lag banks' address and data pins. Their pins lie inside the halo, and the rows next to it hold the read
-registers, so legalization took them 24 to 48 um. The ECO reports new cells only and keeps them; their paths have
-over 1.5 ns of setup slack, and sign-off reads hold at +0.055 ns. No resized cell moved more than 20 um, so no cell
-was kept from the repair in either round.
+In run ``spares-channel`` (same placement, clocked spares), 8 of 11 and 2 of 2 cells found no span within 20 um.
+Those were the memories' new hold delay cells (``eco_memory_hold_*``) at the lag banks' address and data pins, which
+lie inside the halo next to the read registers, and legalization took them 24 to 48 um. The ECO reports new cells
+only and keeps them, and their paths have over 1.5 ns of setup slack. In neither run did a resized cell move more than
+20 um, so no cell was kept from the repair.
 
 Outline
 -------
@@ -95,8 +129,9 @@ after ABC's buffers are taken out) with the planned spare share of 1.2%, and the
 utilization: a die of 2325.60 x 1171.80 um, 2,725,138 um2, against release 2.0's 2,698,967 and the bound of
 2,750,000. The goal on ``die_area_um2`` in ``signoff/arcus_spp.toml`` is now this outline.
 
-The cell area on the final database before fill is 760,170 um2 (``scripts/cell_area.tcl`` on ``eco2.odb``), of which
-9,489 um2 are spares, against release 2.0's 741,253 um2. At placement the cells other than spares came to 681,877 um2
-against 674,990 um2. About 6,900 um2 more of repair buffers come at placement, from the wider die and the cells that
-the blockage moves out of the channel, and 2,500 um2 more after it, so that the cells other than spares (750,681 um2)
-lie 0.3% over release 2.0's target of 748,600 um2.
+The cell area on the final database before fill is 762,698 um2 in run ``spares-tied`` (``scripts/cell_area.tcl`` on
+``eco2.odb``), of which 9,489 um2 are spares, against release 2.0's 741,253 um2. At placement the cells other than
+spares came to 681,877 um2 against 674,990 um2. About 6,900 um2 more of repair buffers come at placement, from the
+wider die and the cells that the blockage moves out of the channel, and 4,300 um2 more after it, so that the cells
+other than spares (753,209 um2) lie 0.6% over release 2.0's target of 748,600 um2. That target is not held, and no
+attempt to recover the area was made in this release.

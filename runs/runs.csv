@@ -27,3 +27,5 @@ area-eco-passes,2026-12-24,ac56360+,6633aedd92,route,39144,1491520,54,-0.107,,-0
 area-eco-second-round,2026-12-24,ad15cea,6633aedd92,route,39144,,54,-0.044,,0.041,0,,"by hand: eco_extract.tcl and eco.tcl of ad15cea on area-eco-passes' eco.odb (7 threads), then finish.tcl; its extraction of the input matched sign-off (-0.107 / -0.032 ns) and read the latest register at 2.504 ns; four passes; signoff --only slack: hold +0.041 ns, setup -0.044 ns on u_accum.keep_old_q[6]_reg (kept from repair); not a flow stage"
 area-eco-rounds,2026-12-24,606686b,6633aedd92,route,39144,1491765,54,0.059,,0.028,0,0,"step I routed database of area-eco-passes with the ECO in two rounds, the insertion trim by register with room within 20 um, and room made for resized cells by tie cells and cells with 1 ns of slack; signoff --only slack setup +0.059 ns, hold +0.028 ns; latest register 2.469 ns, unit spreads within 0.168 ns (signoff-checks); routed-checks PASS; final cell area 741,253 um2; release candidate, views committed in 95d9c28"
 release-2.0,2026-12-25,95d9c28,6633aedd92,route,39144,1491765,54,0.059,0.000,0.028,0,0,"release 2.0: make release SIGNOFF_JOBS=10 in a fresh clone of 95d9c28 from an empty build folder (110 min): make signoff SIGNOFF PASS 29 checks, signoff-checks passed, --release SIGNOFF PASS 30 checks, lock not applicable outside the working area; clone moved beside the working copy, make release SIGNOFF_JOBS=14 again on the same build folder with every stage kept: make signoff SIGNOFF PASS 30 checks (lock passed), signoff-checks passed, --release SIGNOFF PASS 31 checks (lock, rebuilt, record); DEF and netlist equal to area-eco-rounds; 55.99 mW; nothing pending"
+spares-channel,2026-12-25,847adde+,575853ecfb,route,39335,1510682,54,0.138,,0.055,0,0,"spare groups (64, 10 with an hclk register) with their registers on the clock trees, revision and reserved STATUS ties kept, partial blockage over the lag-bank channel in global placement (channel 50.9% at placement, release 2.0 62.9%), ECO without making room (1 pass a round, no cell kept); signoff --only (19 checks, function, drc, lvs aside) PASS but 56.86 mW against 55.99 (+0.85 mW from the clocked spares), clock skew figure 0.304 ns; final cell area 760,170 um2 with 9,489 um2 of spares"
+spares-tied,2026-12-25,6dbbf9d+,575853ecfb,route,39335,1513210,54,0.163,0.000,0.057,0,0,"spare registers' clocks tied low; signoff --only (18 checks, function, drc, lvs aside) PASS, 55.93 mW, IR 0.071% / 0.054%, clock skew figure 0.262 ns; routed-checks PASS; chip grid at 600 um 0.070% / 0.076%; final cell area 762,698 um2 (spares 9,489 um2, 1.24%); flow committed as 662861a with its views; release 2.1 candidate"
