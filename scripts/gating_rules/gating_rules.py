@@ -11,7 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
-PROBE_FILES = ("clock_gate_cell.sv", "gating_rules_probe.sv", "gating_rules_tb.sv")
+PROBE_FILES = ("clock_gate_cell.sv", "tie_high_cell.sv", "tie_low_cell.sv", "gating_rules_probe.sv", "gating_rules_tb.sv")
 TOP = "gating_rules_tb"
 BUILD_TIMEOUT_S = 900
 RUN_TIMEOUT_S = 600
