@@ -56,9 +56,17 @@ proc clock_cells {iterm} {
 }
 
 # SINKS
+# The spare registers' clocks are tied low by design (specification, "Spare cells and metal ECO"), and
+# scripts/check_spares.py holds them to their ties, so they are left out here.
 set sinks {}
+set tied_spares 0
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+    if {[regexp {^spare_(\d+)_flop_h?clk/CLK$} $name - group]
+        && [get_full_name [get_nets -of_objects $pin]] eq "spare_${group}_low"} {
+        incr tied_spares
+        continue
+    }
     set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
     if {[llength $clocks] != 1} {
         lappend failures "$name: clocked by [llength $clocks] clocks"
@@ -84,6 +92,7 @@ proc summary {label sinks} {
 # REPORT
 set report [open $::env(CLOCK_TREE_REPORT) w]
 puts $report "clock_tree: $::env(VIEW_DB) at $corner on $spef, nominal arrivals without derate"
+puts $report "clock_tree: $tied_spares spare registers with tied clocks left out"
 puts $report ""
 puts $report [format "%-6s %-22s %6s %8s %8s %8s %8s" clock group sinks min_ns mean_ns max_ns skew_ns]
 foreach clock {clk hclk} {
