@@ -228,8 +228,8 @@ the plan. Its cases are M1 to M12.
      - major
      - STATUS bits 15:10 are reserved bits on kept tie cells, so the read logic holds their select. A new bit is one
        net moved from its tie.
-     - metal ECO rehearsal (`make eco-rehearsal`, run record "Metal ECO rehearsal"); bench `regs` (reserved bits read
-       0)
+     - metal ECO rehearsal (`make eco-rehearsal`, run record "Metal ECO rehearsal"); sign-off `bench` and `rtl` on
+       release 2.1 with the reserved bits' ties
    * - M4
      - An AND of two separately synchronized status bits in `hclk` can see a combination that the `clk` side never
        had, and a sticky bit would keep it.

@@ -3,8 +3,8 @@ Arcus-SPP integration notes
 
 Arcus-SPP is delivered as one hard macro, `arcus_spp`, for the two polarization channels of the receiver chip. These
 notes give what the chip needs to place it, feed it, clock it and time it. The ports and their behaviour are tabulated
-in the interface notes (Arcus-SPP interface). Figures come from release 2.0, run `release-2.0` (README, section
-Releases), whose final database is byte-equal to that of run `area-eco-rounds`, unless a line names another run.
+in the interface notes (Arcus-SPP interface). Figures come from release 2.1, run `release-2.1` (README, section
+Releases), whose final DEF and netlist are byte-equal to those of run `spares-tied`, unless a line names another run.
 
 Views
 -----
@@ -38,9 +38,10 @@ per-stage slack table    `runs/stage_slack.rst`         worst setup at slow and 
                                                         port group, memory access and the AHB-Lite slave
 =======================  =============================  ============================================================
 
-Figures in this section are from the views of the release 2.0 database (`make views-update` on run
-`area-eco-rounds`, committed at 95d9c28, and equal to the release run's rebuilt views), and will change with a new
-database.
+The reference registers and budgets below are from the views of the release 2.1 database (`make views-update` on
+run `spares-tied`, committed at 662861a). The margin table and the self-test figures further down are still those of
+the release 2.0 views and were not run again for 2.1; the 2.1 views pass the same check, with the models at most
+0.025 ns optimistic and 0.050 ns pessimistic against the block. All will change with a new database.
 
 Port budgets in the SDC
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -58,16 +59,16 @@ are propagated, as after the tree. A file therefore holds only at its own corner
 Clock    Corner  Reference register                            Early / late        Mean over
                                                                arrival             registers
 =======  ======  ============================================  ==================  ============
-`clk`    slow    `u_whiten.sum_i_q[17]_reg`                    2.246 / 2.482 ns    2.364 ns
-`clk`    typ     `u_moment.power_slot_q[24]_reg`               1.412 / 1.560 ns    1.486 ns
-`clk`    fast    `u_moment.u_cordic.direction_q[30]_reg`       0.954 / 1.055 ns    1.005 ns
-`hclk`   slow    `u_config_sync.hold_coef[40]_reg`             1.299 / 1.436 ns    1.367 ns
-`hclk`   typ     `u_regs.cfg_vel_scale_long[2]_reg`            0.821 / 0.908 ns    0.864 ns
-`hclk`   fast    `u_regs.g_coef[5].coef_q[7]_reg`              0.554 / 0.612 ns    0.583 ns
+`clk`    slow    `u_accum.read_data_q[141]_reg`                2.133 / 2.357 ns    2.245 ns
+`clk`    typ     `u_moment.power_slot_q[74]_reg`               1.337 / 1.477 ns    1.407 ns
+`clk`    fast    `u_whiten.white_q_q[47]_reg`                  0.902 / 0.996 ns    0.949 ns
+`hclk`   slow    `u_config_sync.hold_coef[89]_reg`             1.193 / 1.318 ns    1.256 ns
+`hclk`   typ     `u_regs.g_coef[0].coef_q[4]_reg`              0.759 / 0.839 ns    0.799 ns
+`hclk`   fast    `u_config_sync.hold_coef[81]_reg`             0.515 / 0.569 ns    0.542 ns
 =======  ======  ============================================  ==================  ============
 
 `shift` gives the same registers and arrivals at slow and fast. At slow, for example, the sample inputs carry
-`-max 5.482` and `-min 2.246` against `clk`, and the moment outputs `-max 0.918` and `-min -2.246`.
+`-max 5.357` and `-min 2.133` against `clk`, and the moment outputs `-max 1.043` and `-min -2.133`.
 
 Derates in the models
 ~~~~~~~~~~~~~~~~~~~~~
@@ -150,15 +151,16 @@ final database, on its extraction at each corner.
 =======  ======  =================================  ========  =============================================
 Clock    Corner  Insertion delay, min / mean / max  Skew      Source
 =======  ======  =================================  ========  =============================================
-`clk`    slow    2.284 / 2.364 / 2.469 ns           0.185 ns  `make signoff-checks` on sign-off's extraction
-`clk`    typ     mean 1.486 ns                      -         the typical model's mean clock arrival
-`clk`    fast    0.976 / 1.005 / 1.068 ns           0.092 ns  `make signoff-checks` on sign-off's extraction
-`hclk`   slow    1.329 / 1.367 / 1.456 ns           0.126 ns  `make signoff-checks` on sign-off's extraction
-`hclk`   typ     mean 0.864 ns                      -         the typical model's mean clock arrival
-`hclk`   fast    0.572 / 0.583 / 0.627 ns           0.054 ns  `make signoff-checks` on sign-off's extraction
+`clk`    slow    2.171 / 2.245 / 2.433 ns           0.262 ns  `make signoff-checks` on sign-off's extraction
+`clk`    typ     mean 1.407 ns                      -         sign-off's mean clock arrival at typical
+`clk`    fast    0.917 / 0.949 / 1.031 ns           0.114 ns  `make signoff-checks` on sign-off's extraction
+`hclk`   slow    1.222 / 1.256 / 1.348 ns           0.126 ns  `make signoff-checks` on sign-off's extraction
+`hclk`   typ     mean 0.799 ns                      -         sign-off's mean clock arrival at typical
+`hclk`   fast    0.529 / 0.542 / 0.584 ns           0.055 ns  `make signoff-checks` on sign-off's extraction
 =======  ======  =================================  ========  =============================================
 
-The memories' `A_CLK` pins are led on their read registers and arrive at 2.138 to 2.412 ns at slow.
+The memories' `A_CLK` pins are led on their read registers and arrive at 2.058 to 2.297 ns at slow. The 74 spare
+registers have tied clocks and are not in these figures.
 
 The moments of a gate leave on `mom_*` exactly 27 cycles after the cycle in which the gate's last sample was on
 `smp_*` (24 + K cycles at K = 3), the same for every gate and dwell. The requirements bound it at 35 cycles at K = 3
@@ -168,7 +170,8 @@ cycles (40 ns), as the specification's section Resets gives.
 Scan
 ----
 
-All flops are scan flops in nine chains, none crossing a clock domain. In `shift` both clocks run at 40 ns with
+All flops of the function are scan flops in nine chains, none crossing a clock domain. The spare registers are in no
+chain. In `shift` both clocks run at 40 ns with
 `scan_en` and `test_mode` at 1. In functional mode `scan_en` and `test_mode` must be held at 0 and every `scan_in`
 low, since the functional constraints time the block with `scan_in` at 0.
 

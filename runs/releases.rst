@@ -5,6 +5,47 @@ The narratives of the earlier releases, as the README gave them when each was ha
 own commit: clone the repository, check out the commit, point ``build/`` at an empty folder outside the checkout, and run
 ``make release``. The installed tools and the PDK must be the versions named in the run table's stage logs.
 
+Release 2.1
+-----------
+
+Release 2.1 is commit **0f53e98**, release 2.0's function, ports, pin sides, 27-cycle latency and bit-exact results,
+made ready for a metal-only ECO: 64 spare groups, the revision and reserved STATUS bits on kept tie cells, and the
+lag-bank channel held to half density at placement (run record "Release 2.1"). Its die is 2325.60 x 1171.80 um
+(2,725,138 um2, against 2,698,967 for release 2.0 and the locked bound of 2,750,000).
+
+It was built in a fresh clone beside the locked files, with an empty build folder, by ``make release
+SIGNOFF_JOBS=10`` at commit 662861a. Every flow stage from synthesis to GDS ran (about 50 minutes; global route 651 s,
+detailed route 783 s, the two ECO rounds 247 s and 54 s), then ``make routed-checks`` (PASS, the spare check
+included), ``make views`` and the recording run, **SIGNOFF PASS, 30 checks** (lock 3 of 3; not applicable: frozen,
+levels, faults, record while recording; DRC 1,358 s). ``make signoff-checks`` then failed on the project's own
+clock-tree script, which counted the 74 spare registers, whose clocks are tied by design, as clocked by no clock, and
+the release run did not start. Commit 0f53e98 leaves those registers out of that script and changes nothing that a
+flow stage reads. ``make release SIGNOFF_JOBS=12`` was run again in the same clone at 0f53e98 on the same build
+folder: make kept every stage by its inputs' hashes and ran the routed checks, the views, the recording run,
+``make signoff-checks`` and the release run again. Both runs passed: the recording run **SIGNOFF PASS, 30 checks** (lock 3
+of 3; not applicable: frozen, levels, faults, record while recording), ``make signoff-checks`` PASS (unit paths,
+SRAM skew, clock tree with 74 spare registers left out, slack table), and the release run **SIGNOFF PASS, 31
+checks** (lock, rebuilt 6 of 6, record 18 of 18; not applicable: frozen, levels, faults). The second invocation took
+about 35 minutes.
+
+The release's final DEF and netlist are byte-equal to those of run ``spares-tied`` (built in the main checkout from
+the same stage inputs), so that run's record holds for both. Sign-off's figures: setup +0.163 ns (func slow), hold
++0.057 ns (fast), TNS 0; DRC and LVS clean, 0 router and antenna violations; IR 0.054% on VDD and 0.071% on VSS
+(0.851 mV); 55.93 mW at typical on the workload; latency 27 cycles; ``clk`` skew 0.262 ns, insertion 2.245 ns mean and
+2.433 ns latest at slow, every unit within 0.204 ns; unit path spread 0.711 ns; SRAM clock skew 0.226 ns at most;
+49,113 standard cells and 762,698 um2 before fill, 9,489 um2 of them spares (1.24%). The figures that it wrote to
+``runs/signoff.csv`` and the table ``runs/stage_slack.rst`` are committed with this record, and the excerpt is
+``runs/release_2_1_excerpt.txt``.
+
+The metal ECO rehearsal (run record "Metal ECO rehearsal") ran on the release clone's own ``final.odb``:
+``make eco-rehearsal`` from the main checkout with ``FLOW`` at the clone's build folder gave **SIGNOFF PASS, 30
+checks** (record 18 of 18 against ``eco/signoff.csv``). It is not a release.
+
+Closed in this release: spare cells spread by rule and held to it by the project's check, the metal-programmable
+revision and reserved STATUS bits, room in the lag-bank channel with the ECO no longer moving neighbours, the new die
+goal, and the metal ECO path. Open: nothing in sign-off. Release 2.0's target for the cell area on the final database
+(748,600 um2) is not held (753,209 um2 without the spares); the other known weaknesses are listed in the README.
+
 Release 2.0
 -----------
 

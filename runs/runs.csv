@@ -29,3 +29,6 @@ area-eco-rounds,2026-12-24,606686b,6633aedd92,route,39144,1491765,54,0.059,,0.02
 release-2.0,2026-12-25,95d9c28,6633aedd92,route,39144,1491765,54,0.059,0.000,0.028,0,0,"release 2.0: make release SIGNOFF_JOBS=10 in a fresh clone of 95d9c28 from an empty build folder (110 min): make signoff SIGNOFF PASS 29 checks, signoff-checks passed, --release SIGNOFF PASS 30 checks, lock not applicable outside the working area; clone moved beside the working copy, make release SIGNOFF_JOBS=14 again on the same build folder with every stage kept: make signoff SIGNOFF PASS 30 checks (lock passed), signoff-checks passed, --release SIGNOFF PASS 31 checks (lock, rebuilt, record); DEF and netlist equal to area-eco-rounds; 55.99 mW; nothing pending"
 spares-channel,2026-12-25,847adde+,575853ecfb,route,39335,1510682,54,0.138,,0.055,0,0,"spare groups (64, 10 with an hclk register) with their registers on the clock trees, revision and reserved STATUS ties kept, partial blockage over the lag-bank channel in global placement (channel 50.9% at placement, release 2.0 62.9%), ECO without making room (1 pass a round, no cell kept); signoff --only (19 checks, function, drc, lvs aside) PASS but 56.86 mW against 55.99 (+0.85 mW from the clocked spares), clock skew figure 0.304 ns; final cell area 760,170 um2 with 9,489 um2 of spares"
 spares-tied,2026-12-25,6dbbf9d+,575853ecfb,route,39335,1513210,54,0.163,0.000,0.057,0,0,"spare registers' clocks tied low; signoff --only (18 checks, function, drc, lvs aside) PASS, 55.93 mW, IR 0.071% / 0.054%, clock skew figure 0.262 ns; routed-checks PASS; chip grid at 600 um 0.070% / 0.076%; final cell area 762,698 um2 (spares 9,489 um2, 1.24%); flow committed as 662861a with its views; release 2.1 candidate"
+eco-rehearsal,2026-12-25,662861a+,,eco,,1513210,,0.163,0.000,0.057,,0,"metal ECO rehearsal on spares-tied's final.odb (make eco-rehearsal ECO_RECORD=1): revision 1 to 2 by two tie swaps, ANY_ERR from spare group 32 (hclk register, NOR, NAND, inverter) on reserved STATUS bit 10's net, clock joined to clknet_leaf_0_hclk; 6 cells used, 11 nets changed, 14 rerouted; signoff eco/arcus_spp_eco.toml --record SIGNOFF PASS 29 checks (frozen base_layers, placement, ports, pins, pin_order, outline 0 changes; equiv with the patched RTL); not a release"
+eco-rehearsal-release,2026-12-25,1a12632,,eco,,1513210,,0.163,0.000,0.057,,0,"the same on the release clone's own final.odb (DEF byte-equal to spares-tied): make eco-rehearsal FLOW=<release>/build/flow, SIGNOFF PASS 30 checks, record 18 of 18 against eco/signoff.csv; not a release"
+release-2.1,2026-12-25,0f53e98,575853ecfb,route,39335,1513210,54,0.163,0.000,0.057,0,0,"release 2.1: make release SIGNOFF_JOBS=10 in a fresh clone beside the locked files at 662861a from an empty build folder: every stage, routed-checks PASS, views, recording run SIGNOFF PASS 30 checks, then make signoff-checks failed on the own clock-tree script (74 tied spare clocks counted as unclocked); after 0f53e98 (that script only), make release SIGNOFF_JOBS=12 again in the same clone with every stage kept: recording SIGNOFF PASS 30 checks (lock passed), signoff-checks PASS, --release SIGNOFF PASS 31 checks (lock, rebuilt 6 of 6, record 18 of 18); DEF and netlist equal to spares-tied; 55.93 mW; nothing pending"

@@ -10,38 +10,45 @@ cycles.
 
 ![Placed cells by unit](runs/layout_units.png)
 
-The final database of release 2.0 (run `release-2.0`), cells coloured by the unit whose registers they feed
-(`make layout-image`). The previous-pulse memories stand over the west-centre, the power accumulator on the north edge
-and the two lag banks stacked on the south edge over the east-centre; the channel between the lag banks is clocked
-from its open ends.
+The final database of release 2.1 (run `spares-tied`, whose final DEF the release rebuilt), cells coloured by the
+unit whose registers they feed and the spare groups in cyan (`make layout-image`). The previous-pulse memories stand
+over the west-centre, the power accumulator on the north edge and the two lag banks stacked on the south edge over the
+east-centre; the channel between the lag banks is clocked from its open ends and held to half density at placement.
 
 ## Status
 
-**Release 2.0 (commit 95d9c28, run `release-2.0`) is the signed-off release**: from a fresh clone with an empty
-build folder, `make release` ran `make signoff` in full and then `signoff run --release`, both SIGNOFF PASS with nothing open (sign-off 30 checks recording, 31 at release, lock included; see the release record for the clone's two invocations). It replaces
-release 1.1 with the same ports, pin sides, 27-cycle latency and bit-exact results, in 18% less standard-cell area at
-synthesis and a 9% smaller die. Its record is in `runs/releases.rst`; the steps that led to it are in the run records
-"Area recovery" and "Routing the area-recovered netlist".
+**Release 2.1 (commit 0f53e98, run `release-2.1`) is the signed-off release**: in a fresh clone beside the locked
+files, with an empty build folder, `make release` built every stage and passed the routed checks and the recording
+run, then stopped on the project's clock-tree script, which miscounted the spare registers' tied clocks; after that
+script's fix (0f53e98, no flow input changed) `make release` in the same clone kept every stage and passed both sign-
+off runs: the recording run SIGNOFF PASS, 30 checks, and the release run SIGNOFF PASS, 31 checks (lock, rebuilt 6 of
+6, record 18 of 18), with nothing open. It keeps release 2.0's function, ports, pin sides, 27-cycle latency and bit-
+exact results, and is ready for a fix in the metal and via masks alone: 64 spare groups spread over the core, the ID
+register's revision and the reserved STATUS bits 15:10 on kept tie cells, and a lag-bank channel held to half density
+at placement, so that the timing ECO places what it resizes without moving a neighbour. A metal-only ECO was rehearsed
+on its final database under its own sign-off configuration (run record "Metal ECO rehearsal"); the rehearsal is not a
+release, and the block does not ship its change. The record is in `runs/release_2_1.rst` and `runs/releases.rst`.
 
-| Target | Required | Release 2.0 (run `release-2.0`) |
+| Target | Required | Release 2.1 (run `release-2.1`) |
 |---|---|---|
-| cell area at synthesis | at most 667,500 um2 (release 1.1 less 15%) | 639,948 um2, 39,144 cells (`flow/synth.tcl`) |
-| cell area on the final database before fill | at most 748,600 um2 | 741,253 um2 (`scripts/cell_area.tcl` on `eco2.odb`) |
-| die at 53% starting utilization | about 2.75 mm2 | 2,698,967 um2 (2310.72 x 1168.02 um), against 2,977,539 |
-| setup at 8.51 ns (slow, 5% OCV, 3% uncertainty), hold at fast | 0 ns | setup +0.059 ns, hold +0.028 ns |
-| `clk` insertion delay and skew, at slow | at most 2.5 ns, skew within 0.35 ns | 2.469 ns, skew 0.185 ns |
-| unit clock spread | within 0.25 ns | 0.168 ns at most (`u_whiten`) |
-| unit path spread | within 1.5 ns | 0.559 ns |
+| setup at 8.51 ns (slow, 5% OCV, 3% uncertainty), hold at fast | 0 ns | setup +0.163 ns, hold +0.057 ns |
+| `clk` insertion delay and skew, at slow | at most 2.5 ns, skew within 0.35 ns | 2.433 ns latest, 2.245 ns mean; skew 0.262 ns |
+| unit clock spread | within 0.25 ns | 0.204 ns at most (`u_accum`) |
+| unit path spread | within 1.5 ns | 0.711 ns |
 | register sinks | at most 24 | 22 |
-| SRAM clock skew | within 0.3 ns | 0.248 ns at most (`u_prev_a`, on sign-off's extraction) |
+| SRAM clock skew | within 0.3 ns | 0.226 ns at most (`u_prev_b`, on sign-off's extraction) |
+| clock tree | no delay cell | none |
 | port budgets, clock and constraint checks | as specified | sign-off's `constrained`, `sdc`, `clocks`, `exceptions` pass |
 | DRC, LVS | clean | clean: DRC 0 violations, LVS PASS |
-| IR drop, static | within 3% | 0.066% on VSS (0.788 mV), 0.044% on VDD (chip grid at 600 um: 0.069%) |
-| power at typical on the workload | at most 58.95 mW (release 1.1) | 55.99 mW |
-| CI (`bash .ci/run`) | about 20 minutes | 8 passed, 0 failed, 664 s with an empty HOME, fresh clone of 95d9c28 (later commits change only run records, docs and the README) |
+| IR drop, static | within 3% | 0.071% on VSS (0.851 mV), 0.054% on VDD (chip grid at 600 um: 0.076%) |
+| power at typical on the workload | within 1% of release 2.0's 55.99 mW | 55.93 mW, of which the 800 spares and kept ties draw 0.09 uW, their leakage, since their inputs and clocks are tied |
+| spare cells | every register within 150 um of a group, at most 1.5% of the final cell area | 141.4 um at most; 9,489 um2, 1.24% (`scripts/check_spares.py`) |
+| die | at most 2,750,000 um2 | 2,725,138 um2 (2325.60 x 1171.80 um) at 53% starting utilization with the spares' planned share |
+| cell area on the final database before fill | release 2.0's target of 748,600 um2 | 762,698 um2, 753,209 without the spares: not held (0.6% over) |
+| CI (`bash .ci/run`) | about 20 minutes | 8 passed, 0 failed, 479 s with an empty HOME, fresh clone of 0f53e98; later commits change only run records, docs and the README |
 
 The per-stage slack table is `runs/stage_slack.rst`, the sign-off figures `runs/signoff.csv` and the release excerpt
-`runs/release_2_0_excerpt.txt`, all from run `release-2.0`.
+`runs/release_2_1_excerpt.txt`, all from run `release-2.1`.
 
 ## Releases
 
@@ -50,9 +57,15 @@ The per-stage slack table is `runs/stage_slack.rst`, the sign-off figures `runs/
 | 1.0 | bfa813b | `release-1.0` | SIGNOFF PASS, `u_accum` clock skew 0.264 ns open | 2,977,539 | 54,883 | 59.10 mW |
 | 1.1 | ea870d4 | `release-1.1` | SIGNOFF PASS, nothing open | 2,977,539 | 54,883 | 58.95 mW |
 | 2.0 | 95d9c28 | `release-2.0` | SIGNOFF PASS, nothing open | 2,698,967 | 39,144 | 55.99 mW |
+| 2.1 | 0f53e98 | `release-2.1` | SIGNOFF PASS, nothing open | 2,725,138 | 39,335 | 55.93 mW |
 
-Each release rebuilds from its own commit: clone, check out the commit, point `build/` at an empty folder outside the
-checkout and run `make release` (release 1.1: `git checkout ea870d4`, then the same). The narratives are in
+Each release rebuilds from its own commit: clone beside the locked files, check out the commit, point `build/` at an
+empty folder outside the checkout and run `make release`. The locked limits now bound the die at 2,750,000 um2, where
+releases up to 2.0 carry their own copy with the older bound, so their lock step fails on the changed limits file
+(`signoff run --only lock` at 95d9c28: 2 of 3 items, `signoff/arcus_spp.limits.toml` changed). To rebuild release 2.0,
+copy the current locked limits in after the checkout (`git checkout 95d9c28`, then the limits file from this commit);
+its lock step then passes (run at 95d9c28, 3 of 3 items), and its die of 2,698,967 um2 lies within both its own goal
+and the new bound. Its full release run was not repeated with the new limits. The narratives are in
 `runs/releases.rst`, and every run that decided something is in `runs/runs.csv`.
 
 ## Use
@@ -67,16 +80,21 @@ and the `signoff` command, which is the project's sign-off.
 | `make signoff` | every stage to GDS, the own scripts (`make routed-checks`), the views, `signoff run` in full with `--record`, then `make signoff-checks` on sign-off's extraction |
 | `make synth` ... `make gds` | one flow stage, redone when the content of its inputs changes |
 | `make views`, `make views-update` | the hand-off views into `build/flow/views/` with their check; copy the LEF and models into `views/` |
+| `make eco-rehearsal` | the metal ECO rehearsal on `build/flow/final.odb`: patch a copy, synthesize it, run `flow/eco_metal.tcl`, sign off `eco/arcus_spp_eco.toml` (not part of `make signoff` or `make release`) |
 | `yosys -c scripts/area_by_unit.tcl` | the area at synthesis by unit and kind, hierarchy kept (`BUILD_DIR=`) |
 
 The folders are `rtl/`, `tb/` (locked), `model/`, `constraints/`, `flow/`, `scripts/`, `views/`, `signoff/`, `doc/`
-(specification, interface, integration notes, design review), `runs/` and `tests/`.
+(specification, interface, integration notes, design review), `eco/` (the rehearsal's patch and sign-off
+configuration), `runs/` and `tests/`.
 
 ## Open items and known weaknesses
 
-- The channel between the stacked lag banks is full at placement. The ECO places resized cells in room within 20 um,
-  made free where needed by tie cells or cells with 1 ns of slack, and keeps from repair the few cells that still move
-  further (two in the last round); the channel's density at placement is not limited.
+- The cells other than spares come to 753,209 um2 on the final database, 0.6% over release 2.0's target of
+  748,600 um2: the wider die and the cells that the channel's blockage moves out of the channel take more repair
+  buffers at placement (run record "Release 2.1").
+- The ECO's memory hold cells at the lag banks' pins find no free span within 20 um, since those pins lie inside the
+  halo next to the read registers; legalization moves them 24 to 48 um (new cells, reported and kept).
+- A register taken from the spares is not scanned, so logic that a metal ECO adds behind one is not covered by scan.
 - The ECO times the nets that it changes without their new wires; a second round repairs the first's result on its
   own extraction. The second round's own changes are judged only by sign-off.
 - Where its repair stops on a net whose global route misses a pin (RSZ-0074), the ECO repairs again without
@@ -89,3 +107,5 @@ The folders are `rtl/`, `tb/` (locked), `model/`, `constraints/`, `flow/`, `scri
   (run record on the clock-gating rules).
 - IR is static only, and the memories' write inputs carry delay cells at the pin for the macro's hold of up to
   1.05 ns.
+- The metal ECO rehearsal's sign-off runs from a copy outside the working area, so its lock step reads not
+  applicable; the copy's testbench is the patched one by design.
