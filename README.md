@@ -107,5 +107,7 @@ configuration), `runs/` and `tests/`.
   (run record on the clock-gating rules).
 - IR is static only, and the memories' write inputs carry delay cells at the pin for the macro's hold of up to
   1.05 ns.
+- The integration notes' table of the models' margins and the views self-test figures are still release 2.0's; the
+  release 2.1 views pass the same check but those tables were not run again.
 - The metal ECO rehearsal's sign-off runs from a copy outside the working area, so its lock step reads not
   applicable; the copy's testbench is the patched one by design.
