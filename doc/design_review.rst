@@ -65,8 +65,8 @@ those runs are in the run records and the README.
      - SRAM read at the slow corner leaves about 1.1 ns for wire and skew, not 1.3 ns.
      - minor
      - Read registers at the macro pins, skew between `A_CLK` and them held within 0.3 ns. The clock repair leads each
-       memory's `A_CLK` so that its read registers are clocked 0 to 0.2 ns after it, and buffers read data whose
-       register stands over 100 um from the pin.
+       memory's `A_CLK` ahead of its read registers, within the bound that the specification's channel clocking
+       paragraph gives, and buffers read data whose register stands over 100 um from the pin.
      - skew report after clock tree and routing (`make sram-skew`), and on sign-off's own extraction at the slow and
        fast corners (`make signoff-checks`); sign-off `slack` on the read paths
    * - R9
@@ -146,8 +146,8 @@ clocked from its open ends) was read again against the requirements in the same 
        read registers lie in both halves, so half of them would sit on a different branch from their `A_CLK`, with
        OCV on up to 1.25 ns of unshared tree.
      - serious
-     - The branches are balanced with the rest of the tree at the tree stage, and the memory clock step holds every
-       read register 0 to 0.2 ns after its `A_CLK`, whichever half it stands in. Stated in the specification.
+     - The branches are balanced with the rest of the tree at the tree stage, and the memory clock step leads each
+       memory's `A_CLK` ahead of its read registers, whichever half they stand in. Stated in the specification.
      - tree stage log (`memory clock:` lines, read registers 0.002 to 0.137 ns after `A_CLK` on both lag banks);
        sign-off's SRAM skew and `make signoff-checks` (SRAM skew within 0.3 ns)
    * - V2

@@ -73,14 +73,15 @@ without `hsel`, get a zero-wait OKAY and change nothing.
 * A read without a preceding write data phase completes with zero wait states. `hrdata` is loaded at the end of the address
   phase and holds its value until the next read.
 * A write completes with zero wait states. The register is updated at the end of the data phase.
-* A transfer whose address phase falls in the data phase of a write gets one wait state (`hreadyout` low for one cycle).
-  It is decoded at the end of that wait state, after the write has taken effect, so a read returns the newly written
-  value and sees the state that the write caused (for example PENDING after an APPLY).
+* A transfer whose address phase falls in the data phase of a write that this slave accepts gets one wait state
+  (`hreadyout` low for one cycle). A refused write, or a write to another slave, adds no wait state. The transfer is
+  decoded at the end of that wait state, after the write has taken effect, so a read returns the newly written value and
+  sees the state that the write caused (for example PENDING after an APPLY).
 * A transfer with `hsize` other than 2, with `haddr[1:0]` other than 0, to an unmapped address, a write to a read-only
   register, or a write to CTRL while PENDING is set gets the two-cycle ERROR response (`hresp` high with `hreadyout` low,
   then `hresp` high with `hreadyout` high) and changes nothing. A read that gets ERROR leaves `hrdata` unchanged.
 * While `hresetn` is low no transfer is taken, `hreadyout` is 1 and `hresp` is 0. A transfer in the first cycle after
-  `hresetn` rises is taken normally.
+  `hresetn` rises is taken normally. `hrdata` is 0 from `hresetn` until the next read.
 
 Registers
 ---------
@@ -111,13 +112,17 @@ unmapped.
 STATUS:
 
 * PENDING is set from the APPLY write until the compute side has copied the configuration and no gate tagged with the old
-  bank remains in the pipeline. It reads 1 while the compute side is in reset, and for the first cycles after `hresetn`.
+  bank remains in the pipeline. It reads 1 while the compute side is in reset, from at most three `hclk` cycles
+  after `rst_n` falls.
 * BANK is the shadow bank used by the newest dwell (0 after `rst_n`).
 * PULSE_ERR and DWELL_ERR report malformed pulses and dwells since the compute side last took a configuration or was reset.
 * Bits 15:10 are reserved and read 0, like the other bits that the table does not name.
 
-All STATUS bits come from the `clk` domain through two-flop synchronizers, so they follow the compute side by two or three
-`hclk` cycles.
+For the first two `hclk` cycles after `hresetn` rises, PENDING reads 1 and BANK, PULSE_ERR and DWELL_ERR read 0, so an
+APPLY in those cycles gets ERROR.
+
+Apart from `req`, which the APPLY write sets, the sources of STATUS are in the `clk` domain and reach it through
+two-flop synchronizers, so they follow the compute side by two or three `hclk` cycles.
 
 Where requests meet
 -------------------
@@ -131,7 +136,8 @@ write right after a write                                      one wait state, b
 APPLY while PENDING is set                                     ERROR, no effect, the pending apply goes on
 configuration write while PENDING is set                       OKAY, the register changes, the pending apply keeps the
                                                                snapshot taken at its APPLY write
-APPLY during `rst_n` low                                       ERROR, since PENDING is set while the compute side is in reset
+APPLY during `rst_n` low                                       ERROR once PENDING has risen. An APPLY taken before that
+                                                               is copied once the reset ends.
 `hresetn` while an apply is pending                            the registers reset, the snapshot is still used at the next
                                                                dwell, PENDING stays set until the compute side is idle
 transfer in the first cycle after `hresetn` rises              taken normally

@@ -111,7 +111,7 @@ On the first pulse no lag product is used, because the previous pulse belongs to
 (64 pulses) and the largest K (6) a lag field reaches at most 64 x 6 x 2^22, about 1.6 x 10^9, and PW at most the same,
 so no field of a well-formed dwell can overflow at any allowed setting and no saturation is needed. A gate that is
 missing from the first pulse of a dwell carries its sums over from the dwell before (see Malformed input), and its fields
-then wrap modulo 2^32.
+then wrap modulo 2^32. After `rst_n`, the sums of such a gate are undefined.
 
 Moments
 ~~~~~~~
@@ -133,7 +133,8 @@ The table A_i = round(atan(2^-i) / 2 pi x 2^20) is 131072, 77376, 40884, 20753, 
 41, 20. The 34-bit width covers the pre-rotation of -2^31 and the gain. A lag sum of exactly zero runs through the same
 steps (every iteration takes the `y >= 0` branch), so its phase is the sum of the table, about 99.9 degrees, and its
 magnitude is 0. The same rule gives a lag on the positive real axis a phase of +1 LSB and one on the negative real axis
--32767, so a stationary target reads a velocity of a few LSBs rather than exactly 0.
+-32767 when the lag sum's magnitude is 2^16 or more. Smaller sums read errors of up to about 1,800 LSBs, because the
+shifts truncate, so a stationary target with a strong return reads a velocity of a few LSBs rather than exactly 0.
 
 **Lag magnitudes.** With LAG_SHIFT = s from 0 to 31::
 
@@ -270,7 +271,9 @@ Software programs the configuration registers and then writes APPLY. The transfe
    does not clear them. The request level `req` rises at the same edge.
 2. The compute side sees `req` through a two-flop synchronizer, copies the hold registers into the idle one of its two
    shadow banks, marks that bank as staged and raises the acknowledge level `ack`. The hold registers have been stable
-   for at least two `clk` cycles by then.
+   for at least two `clk` cycles by then. The copy is made at the third `clk` edge after the APPLY write completes, or
+   at the fourth when `req` rises close to a `clk` edge. A dwell whose first sample is taken at or after that edge uses
+   the new bank.
 3. The fabric sees `ack` through a two-flop synchronizer and lowers `req`. The compute side then lowers `ack`.
 4. The first pulse of the next dwell switches to the staged bank and tags its gates with it. Gates of the old dwell
    still in the pipeline keep their own bank tag, so every stage reads the bank of its own gate.
@@ -305,11 +308,14 @@ Resets
 Both resets are active low and assert asynchronously.
 
 * `rst_n` leaves through a two-flop reset synchronizer on `clk`. While it is low, and until the next `smp_pulse_start`
-  after it, the sample port drops every sample. It clears the whole pipeline, so gates in flight give no moments, and
-  `mom_valid` is low. The shadow banks return to the reset configuration, and a staged bank or an apply that the fabric
-  has already taken as acknowledged is lost, so software repeats the APPLY after a compute reset. An apply whose `req` is
-  still high is copied again once the reset ends. `busy` is 1 in reset, so a new APPLY is refused while the compute side is
-  in reset. The fabric registers are not affected.
+  after it, the sample port drops every sample. Samples are taken from the third `clk` edge after `rst_n` rises, or
+  from the fourth when `rst_n` rises close to an edge. A pulse that starts earlier is dropped whole. The reset clears
+  the whole pipeline, so gates in flight give no moments, and `mom_valid` is low. The shadow banks return to the reset
+  configuration and a staged bank is lost, so software repeats the APPLY after a compute reset. An apply that the
+  compute side has not copied yet is copied once the reset ends. One that it has copied is lost, unless the reset
+  comes before the fabric's synchronizer has taken `ack`, within one `hclk` cycle of the copy, and is then copied
+  again. `busy` is 1 in reset, so PENDING rises and APPLY is refused while the compute side is in reset, from the
+  cycle in which the fabric sees `busy`. The fabric registers are not affected.
 * `hresetn` resets the AHB-Lite slave and the configuration registers directly, without a synchronizer, because AHB-Lite
   releases HRESETn synchronously to HCLK. A transfer issued in the first cycle after `hresetn` rises is therefore taken
   normally. The hold registers keep their values, `req` falls, and the synchronized `ack` and `busy` restart at 0 and 1.
@@ -510,7 +516,8 @@ SRAM clock skew                       within 0.3 ns between each `A_CLK` and its
 `hclk` tree skew and insertion delay  within 0.35 ns, at most 2.5 ns, at slow
 ====================================  ==========================================================
 
-Port delays count from the mean clock arrival at the registers.
+Port delays count from the mean clock arrival at the registers. Either clock may run slower than rated, in any ratio to
+the other. The reset lengths count cycles of `hclk` as it runs.
 
 The SRAM read path sets the tightest margin. The macro gives data 6.4 ns after its clock at the slow corner, 6.8 ns with
 derate, and with 0.26 ns of uncertainty and 0.33 ns of setup about 1.1 ns remains for wire and skew. This is why the read
@@ -531,6 +538,7 @@ Metal4. Its registers are therefore clocked from the channel's two open ends. Be
 channel gets a clock buffer just outside its end, and the registers in that half hang on it, so the tree builder grows
 each half's branch inside the channel and no clock net to them crosses a macro. Both branches sit on the memories'
 clock tree and are balanced with the rest of the tree like the gated branches. The memories' own `A_CLK` pins stay on
-that tree, and the memory clock step holds every read register between 0 and 0.2 ns after its memory's `A_CLK`,
-whichever half it stands in. The buffers' places are taken from the two banks' outlines, and a half without registers
-gets no buffer. No delay cell is used in the tree.
+that tree. The memory clock step moves each memory's `A_CLK` up its branch while its latest read register is clocked
+less than 0.1 ns after it, and puts a buffer in front of the pin while that register is more than 0.22 ns after it,
+whichever half the register stands in. The buffers' places are taken from the two banks' outlines, and a half without
+registers gets no buffer. No delay cell is used in the tree.

@@ -80,9 +80,9 @@ clock_insertion_trim clk {u_aligner u_whiten u_lag u_accum u_moment u_config_syn
 puts [format "eco: after the insertion trim, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max -corner slow] [sta::worst_slack -min]]
 
 # MEMORY CLOCK ON ROUTED WIRES
-# The tree stage leads each memory's clock by 0 to 0.2 ns on estimated wires (flow/memory_clock.tcl). Routing can
-# leave every read register before A_CLK: on one database u_acc_long's read registers lay 0.295 to 0.127 ns before
-# it, against the 0.3 ns allowed. Where the latest read register lies before A_CLK and the earliest more than 0.2 ns
+# The tree stage leads each memory's clock ahead of its read registers on estimated wires (flow/memory_clock.tcl).
+# Routing can leave every read register before A_CLK: on one database u_acc_long's read registers lay 0.295 to
+# 0.127 ns before it, against the 0.3 ns allowed. Where the latest read register lies before A_CLK and the earliest more than 0.2 ns
 # before it, the pin moves one buffer up its branch, on the routed parasitics of the rest. (The tree stage's own step,
 # advance_memory_clock, estimates every net again from placement, which would drop the routed parasitics here.)
 proc eco_advance_memory_clock {memory} {

@@ -41,9 +41,9 @@ proc read_register_offsets {memory corner} {
 # A memory's clock is led, not centred. Its write inputs get delay cells at the pin wherever they miss the macro's
 # hold of up to 1.05 ns, and those cells delay the long write paths as much as the short ones, so an earlier A_CLK
 # costs the write paths nothing that the hold cells do not give back, and gives the 6.8 ns read path the same time
-# (run record "Third routed database"). The read registers are therefore kept clocked between 0 and 0.2 ns after
-# A_CLK: the pin is moved one buffer up its branch of the tree while the latest register is under the given lead,
-# and gets a buffer in front of it while the latest register is more than the given limit after it. Routing has
+# (run record "Third routed database"). The read registers are therefore clocked shortly after A_CLK: the pin is
+# moved one buffer up its branch of the tree while the latest register is under the given lead, and gets a buffer in
+# front of it while the latest register is more than the given limit after it. Routing has
 # added up to 0.2 ns on the memory's side, and R8 holds the skew within 0.3 ns.
 proc advance_memory_clock {memory} {
     set block [ord::get_db_block]

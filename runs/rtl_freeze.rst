@@ -1,11 +1,12 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit a3c9105 (the `rtl/` tree 0f37cf56dd in the runs table), OVERSAMPLE = 3, latency 27
-`clk` cycles. No RTL file has changed since then.
+The RTL was frozen at commit a3c9105 (the `rtl/` tree 0f37cf56dd in the runs table), OVERSAMPLE = 3, latency 27
+`clk` cycles. Later commits changed `rtl/` for timing and sink counts (a1903ca, 6719598 and 0fea011) and for the
+revision field and reserved STATUS bits on tie cells (6f3755d).
 
-Why no later change was made
-----------------------------
+Why the first timing miss called for no RTL change
+--------------------------------------------------
 
 The first full sign-off run (record "First full sign-off run") missed setup by 0.962 ns at the accumulator's
 three-input add. The second and third passes kept this RTL and changed only the clock tree and routing stages; the
