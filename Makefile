@@ -165,3 +165,4 @@ include flow/signoff_checks.mk
 include flow/views.mk
 include flow/gating_rules.mk
 include flow/eco_rehearsal.mk
+include flow/apply_reset.mk

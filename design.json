@@ -22,6 +22,7 @@
       "+test=reset_compute",
       "+test=reset_both",
       "+test=reset_sweep",
+      "+test=hreset_apply",
       "+test=short_dwells",
       "+test=malformed",
       "+test=random"

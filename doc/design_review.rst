@@ -286,3 +286,79 @@ the plan. Its cases are M1 to M12.
      - None needed: the equivalence check pairs renamed registers by their logic, and the rehearsal's
        `spare_32_flop_hclk` was paired with the patched RTL's `any_error_q` under its spare name.
      - rehearsal sign-off `equiv`
+
+Release 2.2
+-----------
+
+Release 2.1 lost an APPLY that `hresetn` followed within one `clk` period (H1). The plan as changed for it was read
+once against the requirements by a reader who had no part in it and got only the requirements and the plan. Its cases
+are H2 to H8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - An APPLY completes at an `hclk` edge and `hresetn` falls before the next `clk` edge. `req` was cleared before
+       any `clk` flop had sampled it, so the snapshot was never copied, PENDING fell to 0 and the next dwell used the
+       old configuration without an error.
+     - serious
+     - `req` clears only while both reset pins are low, so it stays up through `hresetn` until the compute side has
+       acknowledged it.
+     - directed bench `make apply-reset` (`hresetn` 2 ps after the completing edge, over many `clk` phases), which
+       fails on the unmended RTL (`make apply-reset-selftest`); bench `hreset_apply`, whose resets fall 8 or more
+       lines after the APPLY and so never reach the window
+   * - H2
+     - `hresetn` asserts asynchronously. Falling near the edge that completes an APPLY write, it clears the
+       configuration registers and the write strobe while the hold registers and `req` capture them, so a snapshot
+       that mixes programmed and reset values could be copied without an error.
+     - serious
+     - A reset that falls at or after that edge, counted as the port budgets count it, must reach the captured
+       inputs only after the capture. Timed as a hold check through the clear arcs at slow and fast. A write that
+       `hresetn` cuts has no defined outcome, stated in the specification.
+     - `make signoff-checks` (reset order at slow and fast on sign-off's extraction), which fails on a late hold
+       clock (`make signoff-checks-selftest`)
+   * - H3
+     - With `rst_n` taken to `hclk` through a reset synchronizer, an `hresetn` up to two `hclk` cycles after `rst_n`
+       rises still met the synchronized reset low and cleared `req`, so an APPLY taken before the compute reset was
+       lost.
+     - minor
+     - `req` clears from the two reset pins themselves. When `rst_n` rises first, `req` and its next state are
+       both 0, so the asynchronous release cannot change it.
+     - sign-off `crossings` (the entry from `rst_n` to `req` carries this reason, not verified by the check)
+   * - H4
+     - An APPLY in the first two `hclk` cycles after `rst_n` falls gets OKAY, against "ERROR" in the interface.
+     - minor
+     - The interface notes give when PENDING rises and that such an APPLY is copied once the reset ends.
+     - bench `regs` (STATUS and an APPLY three `hclk` cycles into a compute reset)
+   * - H5
+     - `rst_n` right after the copy, with `ack` already in the fabric's synchronizer, loses the apply, against
+       "copied again once the reset ends".
+     - minor
+     - The specification states the window of one `hclk` cycle after the copy in which the apply is copied again,
+       and that it is lost afterwards.
+     - model (outcomes in that window left undecided); bench `reset_sweep`
+   * - H6
+     - After power-up or a scan test, `hresetn` and `rst_n` applied one after the other leave `req` and the hold
+       registers unknown, so unknown values could be copied.
+     - minor
+     - Both resets must be low together for at least 2 `hclk` cycles after power-up and after a scan test.
+     - gatesim's random starts. Every run's first reset holds both together, except `reset_compute`, which applies
+       them one after the other and passes because the handshake clears a random request before `rst_n`
+   * - H7
+     - In test mode the reset synchronizer of H3 had no bypass, so `req`'s clear came from scan flops.
+     - minor
+     - No synchronizer (H3). The specification and integration notes hold both reset pins high during shift.
+     - `make scan-shift`; sign-off `crossings` in `shift`
+   * - H8
+     - The interface did not give for how many cycles after `hresetn` PENDING reads 1, nor the reset values of
+       BANK and the error flags, and said that every STATUS source lies in the `clk` domain, which `req` does not.
+     - minor
+     - The interface gives two cycles, BANK and the flags at 0, ERROR for an APPLY in those cycles, and `req` as
+       the one local source.
+     - bench `regs` (reset values and STATUS after `hresetn`)

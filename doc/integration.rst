@@ -165,14 +165,14 @@ registers have tied clocks and are not in these figures.
 The moments of a gate leave on `mom_*` exactly 27 cycles after the cycle in which the gate's last sample was on
 `smp_*` (24 + K cycles at K = 3), the same for every gate and dwell. The requirements bound it at 35 cycles at K = 3
 (37 at K = 4). `rst_n` must be held low for at least 4 `hclk` cycles (80 ns) and `hresetn` for at least 2 `hclk`
-cycles (40 ns), as the specification's section Resets gives.
+cycles (40 ns), and both together after power-up and after a scan test, as the specification's section Resets gives.
 
 Scan
 ----
 
 All flops of the function are scan flops in nine chains, none crossing a clock domain. The spare registers are in no
 chain. In `shift` both clocks run at 40 ns with
-`scan_en` and `test_mode` at 1. In functional mode `scan_en` and `test_mode` must be held at 0 and every `scan_in`
+`scan_en` and `test_mode` at 1 and both reset pins high. In functional mode `scan_en` and `test_mode` must be held at 0 and every `scan_in`
 low, since the functional constraints time the block with `scan_in` at 0.
 
 ==========  =======  =====  ====================================================

@@ -139,7 +139,8 @@ configuration write while PENDING is set                       OKAY, the registe
 APPLY during `rst_n` low                                       ERROR once PENDING has risen. An APPLY taken before that
                                                                is copied once the reset ends.
 `hresetn` while an apply is pending                            the registers reset, the snapshot is still used at the next
-                                                               dwell, PENDING stays set until the compute side is idle
+                                                               dwell, PENDING stays set until the compute side is idle,
+                                                               also when `hresetn` falls right after the APPLY write
 transfer in the first cycle after `hresetn` rises              taken normally
 samples while `rst_n` is low or before the next pulse start    dropped
 `rst_n` while gates are in flight                              those gates give no moments

@@ -267,8 +267,8 @@ Configuration and clocking
 
 Software programs the configuration registers and then writes APPLY. The transfer works as follows:
 
-1. The APPLY write copies every configuration register into hold registers. Only this write loads them, and `hresetn`
-   does not clear them. The request level `req` rises at the same edge.
+1. The APPLY write copies every configuration register into hold registers. Only this write loads them. The request
+   level `req` rises at the same edge.
 2. The compute side sees `req` through a two-flop synchronizer, copies the hold registers into the idle one of its two
    shadow banks, marks that bank as staged and raises the acknowledge level `ack`. The hold registers have been stable
    for at least two `clk` cycles by then. The copy is made at the third `clk` edge after the APPLY write completes, or
@@ -296,6 +296,7 @@ hold registers                `hclk`       `clk`        held stable, loaded unde
 `busy`                        `clk`        `hclk`       two-flop synchronizer, resets to 1
 BANK, PULSE_ERR, DWELL_ERR    `clk`        `hclk`       two-flop synchronizer each (static levels)
 `rst_n`                       port         `clk`        reset synchronizer
+`rst_n`                       port         `req`        clears `req` only while `hresetn` is also low
 ============================  ===========  ===========  ==========================================
 
 Every path between the clocks is bounded at 8.0 ns, less than one `clk` period, from the launching register to the first
@@ -318,17 +319,24 @@ Both resets are active low and assert asynchronously.
   cycle in which the fabric sees `busy`. The fabric registers are not affected.
 * `hresetn` resets the AHB-Lite slave and the configuration registers directly, without a synchronizer, because AHB-Lite
   releases HRESETn synchronously to HCLK. A transfer issued in the first cycle after `hresetn` rises is therefore taken
-  normally. The hold registers keep their values, `req` falls, and the synchronized `ack` and `busy` restart at 0 and 1.
-  The compute side keeps working with its live bank. A bank that it had already copied is still used at the next dwell,
-  and PENDING stays set until the compute side is idle, so an acknowledge from before the reset can never be taken for a
-  later APPLY.
-* Both together return the whole block to its reset state.
+  normally. The hold registers and `req` keep their values, because `req` is cleared only while both reset pins are
+  low. An APPLY that got OKAY is therefore copied and used at the next dwell, however soon `hresetn` falls after the
+  edge that completes its write (the edge from which the port budgets count). The reset's path through the
+  registers that it clears is longer than the hold registers' clock path, which is checked on every layout, so that
+  edge still captures the whole snapshot. A write that `hresetn` cuts has no defined outcome. The APPLY can be
+  dropped or copied, and when `hresetn` falls shortly before the edge, its snapshot can mix programmed and reset
+  values. The synchronized `ack` and `busy` restart at 0 and 1, and the compute side keeps working with its live
+  bank. PENDING stays set until the compute side is idle, so an acknowledge from before the reset can never be taken
+  for a later APPLY.
+* Both together return the whole block to its reset state. After power-up and after a scan test they must be low
+  together for at least 2 `hclk` cycles, because the hold registers and `req` are unknown then and `hresetn` alone
+  keeps them. The hold registers are never copied while `req` is 0.
 
 =========  ================================  ==================================================================
 Reset      Minimum length                    Reason
 =========  ================================  ==================================================================
-`hresetn`  2 `hclk` cycles (40 ns)           every flop clears at the assertion, and an old `ack` falls about 4 `clk`
-                                             cycles after `req`, well inside the reset
+`hresetn`  2 `hclk` cycles (40 ns)           the flops that it clears do so at the assertion, and the handshake goes on
+                                             through it, so nothing has to drain
 `rst_n`    4 `hclk` cycles (80 ns)           the fabric's `busy` synchronizer must see the compute side in reset
 =========  ================================  ==================================================================
 
@@ -348,7 +356,7 @@ the edge at which `ack` rises, and keeps its old value through the falling edge 
 gate is `scan_en`.
 
 All flops of the function are scan flops (`sg13g2_sdfrbpq`) in nine chains: chains 0 to 7 on `clk` and chain 8 on
-`hclk`, so no chain crosses a domain. In `shift` both clocks run at 40 ns with `scan_en` and `test_mode` at 1. The spare
+`hclk`, so no chain crosses a domain. In `shift` both clocks run at 40 ns with `scan_en` and `test_mode` at 1 and both reset pins high. The spare
 registers (Spare cells and metal ECO) are plain `sg13g2_dfrbpq_1` flops and stay out of the chains.
 
 Floorplan

@@ -1,7 +1,7 @@
 # SIGN-OFF CHECKS
 # The project's own timing scripts on the final database, read with the extraction that sign-off wrote for each corner
-# in $(SIGNOFF_OUT): the per-unit worst paths and their spread (R4), the SRAM clock skew (R8), the clock tree and the
-# per-stage slack table. Each corner is timed in a session of its own with only its libraries, setup at slow and hold
+# in $(SIGNOFF_OUT): the per-unit worst paths and their spread (R4), the SRAM clock skew (R8), the clock tree, the
+# per-stage slack table and the order of an hresetn assertion against the APPLY capture (H2). Each corner is timed in a session of its own with only its libraries, setup at slow and hold
 # at fast. Every check runs, and the target fails if any of them failed.
 .PHONY: signoff-checks signoff-checks-selftest
 SIGNOFF_CHECKS ?= $(SIGNOFF_OUT)-checks
@@ -13,7 +13,7 @@ signoff-checks: $(FLOW)/final.odb
 	@mkdir -p $(SIGNOFF_CHECKS)
 	@status=0; \
 	for corner in slow fast; do \
-		for check in unit_paths sram_skew clock_tree stage_slack; do \
+		for check in unit_paths sram_skew clock_tree stage_slack reset_window; do \
 			start=$$(date +%s); \
 			log=$(SIGNOFF_CHECKS)/$${check}_$$corner.log; \
 			if ! env $(SIGNOFF_VIEW) VIEW_CORNER=$$corner UNIT_PATHS_DELAY=$$([ $$corner = slow ] && echo max || echo min) \
@@ -26,6 +26,7 @@ signoff-checks: $(FLOW)/final.odb
 		done; \
 		cat $(SIGNOFF_CHECKS)/sram_skew_$$corner.txt || status=1; \
 		grep '^clock_tree: \|^clk \|^hclk \|^cross-check' $(SIGNOFF_CHECKS)/clock_tree_$$corner.txt || status=1; \
+		grep '^reset_window: ' $(SIGNOFF_CHECKS)/reset_window_$$corner.log || status=1; \
 	done; \
 	$(PYTHON) scripts/unit_paths.py $(SIGNOFF_CHECKS)/unit_paths_slow.tsv --hold $(SIGNOFF_CHECKS)/unit_paths_fast.tsv \
 		--stage routed || status=1; \
@@ -55,14 +56,17 @@ BAD_VIEW = env VIEW_DB=$(FLOW)/final.odb VIEW_SIGNOFF_OUT=$(1) VIEW_CORNER=slow 
 NO_EXTRACTION := $(SIGNOFF_SELFTEST)/no_extraction
 DROPPED_NET := $(SIGNOFF_SELFTEST)/dropped_net
 LATE_CLOCK := $(SIGNOFF_SELFTEST)/late_clock
+LATE_HOLD_CLOCK := $(SIGNOFF_SELFTEST)/late_hold_clock
 
 signoff-checks-selftest: $(FLOW)/final.odb
 	@rm -rf $(SIGNOFF_SELFTEST)
-	@mkdir -p $(NO_EXTRACTION) $(DROPPED_NET)/parasitics $(LATE_CLOCK)/parasitics $(LATE_CLOCK)/timing/func
+	@mkdir -p $(NO_EXTRACTION) $(DROPPED_NET)/parasitics $(LATE_CLOCK)/parasitics $(LATE_CLOCK)/timing/func \
+		$(LATE_HOLD_CLOCK)/parasitics
 	$(call signoff_expect_failure,unit_paths_no_extraction,$(call BAD_VIEW,$(NO_EXTRACTION)) $(OPENROAD_VIEW) scripts/unit_paths.tcl,no sign-off extraction)
 	$(call signoff_expect_failure,sram_skew_no_extraction,$(call BAD_VIEW,$(NO_EXTRACTION)) $(OPENROAD_VIEW) scripts/sram_skew.tcl,no sign-off extraction)
 	$(call signoff_expect_failure,clock_tree_no_extraction,$(call BAD_VIEW,$(NO_EXTRACTION)) $(OPENROAD_VIEW) scripts/clock_tree.tcl,no sign-off extraction)
 	$(call signoff_expect_failure,stage_slack_no_extraction,$(call BAD_VIEW,$(NO_EXTRACTION)) $(OPENROAD_VIEW) scripts/stage_slack.tcl,no sign-off extraction)
+	$(call signoff_expect_failure,reset_window_no_extraction,$(call BAD_VIEW,$(NO_EXTRACTION)) $(OPENROAD_VIEW) scripts/reset_window.tcl,no sign-off extraction)
 	$(call signoff_expect_failure,unit_paths_spread,$(PYTHON) scripts/unit_paths.py $(SIGNOFF_CASES)/unit_paths_setup.tsv \
 		--hold $(SIGNOFF_CASES)/unit_paths_hold.tsv --stage routed,unit_paths: FAIL (limit 1.5 ns))
 	@$(PYTHON) $(SIGNOFF_CASES)/edit_spef.py $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
@@ -75,3 +79,6 @@ signoff-checks-selftest: $(FLOW)/final.odb
 	$(call signoff_expect_failure,clock_tree_late_clock,$(call BAD_VIEW,$(LATE_CLOCK)) $(OPENROAD_VIEW) scripts/clock_tree.tcl,arrivals differ from sign-off)
 	$(call signoff_expect_failure,stage_slack_unmatched,$(call BAD_VIEW,$(SIGNOFF_OUT)) STAGE_SLACK_EXTRA=$(SIGNOFF_CASES)/unmatched_stage.tcl \
 		$(OPENROAD_VIEW) scripts/stage_slack.tcl,matches no endpoint)
+	@$(PYTHON) $(SIGNOFF_CASES)/edit_spef.py $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		$(LATE_HOLD_CLOCK)/parasitics/slow_1p08V_125C.spef --pin 'u_config_sync.hold_vel_scale_short[14]_reg/CLK' --scale 40
+	$(call signoff_expect_failure,reset_window_late_clock,$(call BAD_VIEW,$(LATE_HOLD_CLOCK)) $(OPENROAD_VIEW) scripts/reset_window.tcl,reset_window: FAIL)

@@ -315,6 +315,10 @@ STATUS_HOLD = 40
 CLK_PERIOD_MIN_NS = 8.0
 HCLK_PERIOD_NS = 20.0
 
+# An APPLY's write goes on the bus after the next hclk edge and completes two edges later, less than three hclk
+# periods after its line, so it has certainly completed this many lines on.
+APPLY_TO_OKAY = math.floor(3 * HCLK_PERIOD_NS / CLK_PERIOD_MIN_NS) + 1
+
 
 @dataclass
 class Line:
@@ -474,8 +478,13 @@ class Stream:
         self.worlds = updated
 
     def _split_pending(self, n):
-        # An apply caught by a reset inside its handshake may or may not reach the compute side.
+        # An apply caught by rst_n inside its handshake may or may not reach the compute side.
         if self.apply_line is None or n >= self.apply_line + HANDSHAKE_WINDOW:
+            return False
+        return any(w.staged for w in self.worlds)
+
+    def _apply_in_flight(self, n):
+        if self.apply_line is None or n >= self.apply_line + APPLY_TO_OKAY:
             return False
         return any(w.staged for w in self.worlds)
 
@@ -486,7 +495,11 @@ class Stream:
             raise ModelError(f"line {n}: hresetn while configuration writes may be queued")
         self._change(n, "hresetn")
         self.fabric = self.reset_config
-        if self._split_pending(n):
+
+        # An APPLY that got OKAY is kept however soon hresetn follows. One whose write may still be on the bus is
+        # either cut, which may drop or copy it, or refused after the reset, since PENDING reads 1 for the first
+        # cycles. A snapshot that mixes programmed and reset values is not modelled.
+        if self._apply_in_flight(n):
             self.worlds = self.worlds | {replace(w, staged=False) for w in self.worlds}
         self.last_reset_end = max(self.last_reset_end,
                                   n + math.ceil((length + 1) * HCLK_PERIOD_NS / CLK_PERIOD_MIN_NS))

@@ -531,6 +531,67 @@ def reset_sweep(k, offsets=tuple(range(1, 21)) + (23, 26, 30)):
     return s
 
 
+def hreset_apply(k, rounds=2):
+    s = Scenario("hreset_apply", k, 1011)
+    first = configuration(k, 2, 2, strength=170, lag_shift=8)
+    second = configuration(k, 2, 2, strength=290, scale=950, vel_scale_short=26000, vel_scale_long=17333,
+                           weight_short=22000, weight_long=10768, lag_shift=6)
+    weather = Weather(s.rng, 2, k, full_scale=0.1)
+    intervals = Intervals()
+    apply_line = s.setup(first)
+    s.start_dwell_after_apply(apply_line)
+    switch = s.cycle
+    emit_dwell(s, weather, intervals, 2)
+    s.idle_until(switch + model.SWITCH_TO_APPLY)
+    s.status()
+    s.idle(1)
+
+    def apply_then_hresetn(snapshot, offset):
+        # a random pad moves each APPLY to another hclk phase
+        load = s.load(snapshot)
+        s.idle_until(load + model.LOAD_TO_APPLY + s.rng.randrange(20))
+        apply_line = s.event(EVENT_APPLY)
+        s.idle(1)
+        s.event(EVENT_HRST, HRST_LENGTH, at=apply_line + offset)
+        return apply_line
+
+    # hresetn once the APPLY has certainly got OKAY
+    snapshot = second
+    for _ in range(rounds):
+        for offset in range(model.APPLY_TO_OKAY, model.APPLY_TO_OKAY + 12):
+            apply_line = apply_then_hresetn(snapshot, offset)
+            release = apply_line + offset + math.ceil((HRST_LENGTH + 1) * model.HCLK_PERIOD_NS
+                                                      / model.CLK_PERIOD_MIN_NS)
+            status = s.event(EVENT_STATUS, at=release + model.STATUS_SETTLE)
+
+            # the dwell on the snapshot, then the old bank drained
+            s.idle_until(max(apply_line + model.APPLY_TO_DWELL, status + model.STATUS_HOLD + 1))
+            switch = s.cycle
+            emit_dwell(s, weather, intervals, 2)
+            s.idle_until(switch + model.SWITCH_TO_APPLY)
+            s.status()
+            s.idle(1)
+            snapshot = first if snapshot == second else second
+
+    # hresetn while the APPLY may still be on the bus, so that the dwell after it may run on either configuration.
+    # An APPLY without a reset then makes the configuration certain again. BANK stays open, so STATUS is not read.
+    for offset in range(1, model.APPLY_TO_OKAY):
+        apply_line = apply_then_hresetn(snapshot, offset)
+        s.idle_until(apply_line + model.APPLY_TO_DWELL)
+        emit_dwell(s, weather, intervals, 2)
+        s.idle(s.latency + 8)
+        s.event(EVENT_WAIT_IDLE)
+        s.idle(1)
+        apply_line = s.setup(snapshot)
+        s.start_dwell_after_apply(apply_line)
+        switch = s.cycle
+        emit_dwell(s, weather, intervals, 2)
+        s.idle_until(switch + model.SWITCH_TO_APPLY)
+        snapshot = first if snapshot == second else second
+    s.idle(s.latency + 8)
+    return s
+
+
 def short_dwells(k):
     s = Scenario("short_dwells", k, 1008)
     config = Configuration(gates=1, dwell=3, vel_scale_short=0x8000, vel_scale_long=0x5555, weight_short=0x4000,
@@ -784,6 +845,7 @@ SCENARIOS = {
     "reset_compute": reset_compute,
     "reset_both": reset_both,
     "reset_sweep": reset_sweep,
+    "hreset_apply": hreset_apply,
     "short_dwells": short_dwells,
     "malformed": malformed,
     "random": random_traffic,

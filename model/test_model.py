@@ -248,6 +248,64 @@ class StreamRules(unittest.TestCase):
         with self.assertRaises(m.AmbiguityError):
             self.run_lines()
 
+    def reset_after_apply(self, code, offset, length, reads=True):
+        # A snapshot that differs from the live configuration, a reset some lines after its APPLY, then one dwell.
+        snapshot = self.config.with_changes(vel_scale_short=0x6000, weight_long=0x3000, lag_shift=6,
+                                            coef=((900, -80, 0, 0), (-80, 900, -80, 0), (0, -80, 900, -80),
+                                                  (0, 0, -80, 900)))
+        self.apply()
+        self.pulse(2)
+        self.pulse(2, interval=1, dwell_end=1)
+        self.idle(m.SWITCH_TO_APPLY)
+        self.lines.append(Line(event=m.EVENT_LOAD, argument=1))
+        self.idle(m.LOAD_TO_APPLY - 1)
+        apply_line = len(self.lines)
+        self.lines.append(Line(event=m.EVENT_APPLY))
+        self.idle(offset - 1)
+        self.lines.append(Line(event=code, argument=length))
+        self.idle(apply_line + 60 - len(self.lines))
+        if reads:
+            self.lines.append(Line(event=m.EVENT_STATUS))
+        self.idle(apply_line + 110 - len(self.lines))
+        first = self.pulse(2)
+        second = self.pulse(2, interval=1, dwell_end=1)
+        self.idle(m.SWITCH_TO_APPLY)
+        if reads:
+            self.lines.append(Line(event=m.EVENT_STATUS))
+        self.idle(2)
+        outputs, status = m.run_stream(self.k, self.lines, [self.config, snapshot])
+        outputs = [o.moments for o in outputs[2:]]
+        return snapshot, [first, second], outputs, [status[n] for n in sorted(status)]
+
+    def test_hresetn_keeps_an_apply_that_got_okay(self):
+        # also inside the handshake, where the compute side may not have seen the request yet
+        for offset in (m.APPLY_TO_OKAY, m.APPLY_TO_OKAY + 3, 20, 28):
+            self.setUp()
+            snapshot, pulses, outputs, status = self.reset_after_apply(m.EVENT_HRST, offset, 2)
+            self.assertEqual(outputs, m.process_dwell(snapshot, pulses, [0, 1]), offset)
+            self.assertEqual(status, [m.STATUS_PENDING | m.STATUS_BANK, 0], offset)
+
+    def test_hresetn_during_the_apply_write_is_ambiguous(self):
+        _, _, outputs, _ = self.reset_after_apply(m.EVENT_HRST, 1, 2, reads=False)
+        self.assertEqual(outputs, [None, None])
+        self.setUp()
+        with self.assertRaises(m.AmbiguityError):
+            self.reset_after_apply(m.EVENT_HRST, m.APPLY_TO_OKAY - 1, 2)
+
+    def test_compute_reset_in_the_handshake_is_ambiguous(self):
+        _, _, outputs, _ = self.reset_after_apply(m.EVENT_RST, 1, 8, reads=False)
+        self.assertEqual(outputs, [None, None])
+
+    def test_both_resets_lose_the_apply(self):
+        _, pulses, outputs, _ = self.reset_after_apply(m.EVENT_BOTH, 1, 8, reads=False)
+        self.assertEqual(outputs, m.process_dwell(Configuration.reset(self.k), pulses, [0, 1]))
+
+    def test_events_are_those_of_the_bench(self):
+        # The bench knows events 1 to 9 only.
+        self.lines.append(Line(event=m.EVENT_WAIT_IDLE + 1))
+        with self.assertRaises(m.ModelError):
+            self.run_lines()
+
     def test_register_writes(self):
         writes = self.config.register_writes()
         self.assertEqual(len(writes), 7 + self.k * self.k)

@@ -124,6 +124,7 @@ module arcus_spp #(
   spp_config_sync #(.K(K)) u_config_sync (
     .hclk                 (hclk),
     .hresetn              (hresetn),
+    .compute_reset_n      (rst_n),
     .apply_strobe         (apply_strobe),
     .cfg_coef             (cfg_coef),
     .cfg_gates_m1         (cfg_gates_m1),

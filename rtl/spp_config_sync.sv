@@ -5,6 +5,7 @@ module spp_config_sync #(
   // FABRIC SIDE
   input  logic                   hclk,
   input  logic                   hresetn,
+  input  logic                   compute_reset_n,   // rst_n port, before its synchronizer
   input  logic                   apply_strobe,
   input  logic [K*K*12-1:0]      cfg_coef,
   input  logic [8:0]             cfg_gates_m1,
@@ -84,9 +85,15 @@ module spp_config_sync #(
   logic req_q;
   logic ack_sync;
   logic busy_sync;
+  logic req_reset_n;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  // The request clears only while both reset pins are low. An APPLY that got OKAY just before hresetn may not have
+  // reached the first clk stage yet, so the request stays up through hresetn until the compute side acknowledges it.
+  // When rst_n rises first, its release is asynchronous to hclk, but the request and its next state are both 0 then.
+  assign req_reset_n = hresetn | compute_reset_n;
+
+  always_ff @(posedge hclk or negedge req_reset_n) begin
+    if (!req_reset_n) begin
       req_q <= 1'b0;
     end else begin
       req_q <= apply_strobe | (req_q & ~ack_sync);

@@ -2,8 +2,9 @@ RTL freeze
 ==========
 
 The RTL was frozen at commit a3c9105 (the `rtl/` tree 0f37cf56dd in the runs table), OVERSAMPLE = 3, latency 27
-`clk` cycles. Later commits changed `rtl/` for timing and sink counts (a1903ca, 6719598 and 0fea011) and for the
-revision field and reserved STATUS bits on tie cells (6f3755d).
+`clk` cycles. Later commits changed `rtl/` for timing and sink counts (a1903ca, 6719598 and 0fea011), for the
+revision field and reserved STATUS bits on tie cells (6f3755d) and for the apply request kept through `hresetn`
+(release 2.2).
 
 Why the first timing miss called for no RTL change
 --------------------------------------------------

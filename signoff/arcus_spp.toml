@@ -35,6 +35,13 @@ built = "$flow/views/arcus_spp_*.lib"
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_config_sync.req_q"]
+modes = ["func"]
+reason = "the apply request clears only while rst_n and hresetn are both low. When rst_n rises first, asynchronously to hclk, the request is already 0 and its next state is 0, because hresetn holds the slave and the acknowledge synchronizer, so the release cannot change it"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
