@@ -363,7 +363,9 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle, long side east-west, sized so that the synthesized cells and the five macros fill 53% of
-the core. Data flow from west to east.
+the core. Release 2.1 fixed it at 2325.60 x 1171.80 um, and later releases keep it, so that the macro stays a drop-in
+replacement. Release 2.2's synthesized cells, with the spares' share, and the macros fill 52.7% of that core. Data
+flow from west to east.
 
 * `u_prev_a` stands on the north edge and `u_prev_b` on the south edge over the west-centre, with whitening to their
   west and the lag unit in the band between them.
@@ -464,9 +466,8 @@ revision spare within 15 um of its bit's tie. The check runs on the placed and o
 
 On release 2.1's placed registers the rule gives 64 groups, 10 of them with an `hclk` register, or 9,489 um2 with the
 revision spares and 1.25% of the final cell area. It would reach 1.6% if every group held an `hclk` register. The
-bound is 1.5% of the standard-cell area on the final database, and the check holds it. The core is sized for the synthesized cells and the spares' planned 1.2% together at
-53% starting utilization, which adds about 0.6% to the outline (about 2,715,000 um2 against the bound of
-2,750,000).
+bound is 1.5% of the standard-cell area on the final database, and the check holds it. The core was sized for the synthesized cells and the spares' planned 1.2% together at
+53% starting utilization, which added about 0.6% to the outline (2,725,138 um2 against the bound of 2,750,000).
 
 Spares are named `spare_<group>_<cell>`, and their tie nets `spare_<group>_low` and `spare_<group>_high`. They are
 kept from repair, resizing and removal (`set_dont_touch`), are not in the scan chains, and are in the DEF, GDS,

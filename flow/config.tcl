@@ -33,8 +33,11 @@ set flop_dont_use {sg13g2_dfrbp_1 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_
 set scan_flop_cell sg13g2_sdfrbpq_1
 
 # FLOORPLAN
+# The die is release 2.1's outline, which the chip has placed, so that a later release stays a drop-in replacement.
+# It was sized for the synthesized cells with the spares' planned share and the five macros at 53% of a 2:1 core,
+# which scripts/check_floorplan.py still holds within half a point.
+set die_size {2325.60 1171.80}
 set core_utilization 0.53
-set aspect_ratio 0.5
 set core_margin 10.0
 set macro_halo 12.0
 set centre_gap 60.0

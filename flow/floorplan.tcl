@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SYNTHESIS BUFFERS
-# ABC's buffer trees are taken out before the outline is sized, and repair_design rebuilds what the placed nets need.
+# ABC's buffer trees are taken out before the cells are counted, and repair_design rebuilds what the placed nets need.
 remove_buffers
 
 # OUTLINE
@@ -35,13 +35,11 @@ foreach lib [[ord::get_db] getLibs] {
         set row_height [expr {double([$found getHeight]) / $dbu}]
     }
 }
-set core_area [expr {($cell_area * (1.0 + $spare_share) + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
