@@ -50,10 +50,25 @@ source flow/spares.tcl
 # legal placement. The spares are then fixed where they stand.
 detailed_placement
 foreach inst [$block getInsts] {
-    foreach pattern [concat spare_* $kept_ties] {
+    foreach pattern $kept_ties {
         if {[string match $pattern [$inst getName]]} {
             $inst setPlacementStatus FIRM
         }
+    }
+}
+
+# A revision spare is legalized apart from its tie, in one run 15.2 um away where the specification allows 15. Each
+# one is set again beside its tie's legal place, and only the cells that it then overlaps move.
+for {set bit 0} {$bit < 8} {incr bit} {
+    set tie [$block findInst u_regs.u_revision.u_bit_$bit]
+    set location [$tie getLocation]
+    [$block findInst spare_revision_$bit] setLocation [expr {[lindex $location 0] + [[$tie getMaster] getWidth]}] \
+        [lindex $location 1]
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
     }
 }
 
