@@ -37,8 +37,10 @@ signoff-checks: $(FLOW)/final.odb
 
 # SELF-TEST
 # Every script must fail on a sign-off folder without extraction, the unit paths on an extraction that lacks one net,
-# the skew and clock tree scripts on a slow extraction in which one read register's clock net carries 40 times its
-# capacitance, the spread on tables of a deeper CORDIC and the stage table on a stage that names no register.
+# the skew and clock tree scripts on a slow extraction in which one read register's clock net carries 200 times its
+# capacitance, the reset order on one in which a hold register's clock net does, the spread on tables of a deeper
+# CORDIC and the stage table on a stage that names no register. At 40 times, release 2.2's first layout still read
+# 0.297 ns of SRAM skew against the limit of 0.3 ns, so the check passed that bad input.
 SIGNOFF_SELFTEST ?= build/signoff-checks-selftest
 SIGNOFF_CASES := tests/cases/signoff_checks
 define signoff_expect_failure
@@ -73,12 +75,12 @@ signoff-checks-selftest: $(FLOW)/final.odb
 		$(DROPPED_NET)/parasitics/slow_1p08V_125C.spef --pin 'u_accum.read_data_q[100]_reg/D' --drop
 	$(call signoff_expect_failure,unit_paths_dropped_net,$(call BAD_VIEW,$(DROPPED_NET)) $(OPENROAD_VIEW) scripts/unit_paths.tcl,does not fit)
 	@$(PYTHON) $(SIGNOFF_CASES)/edit_spef.py $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-		$(LATE_CLOCK)/parasitics/slow_1p08V_125C.spef --pin 'u_accum.read_data_q[100]_reg/CLK' --scale 40
+		$(LATE_CLOCK)/parasitics/slow_1p08V_125C.spef --pin 'u_accum.read_data_q[100]_reg/CLK' --scale 200
 	@ln -s $(abspath $(SIGNOFF_OUT))/timing/func/slow_1p08V_125C $(LATE_CLOCK)/timing/func/slow_1p08V_125C
 	$(call signoff_expect_failure,sram_skew_late_clock,$(call BAD_VIEW,$(LATE_CLOCK)) $(OPENROAD_VIEW) scripts/sram_skew.tcl,sram_skew: FAIL)
 	$(call signoff_expect_failure,clock_tree_late_clock,$(call BAD_VIEW,$(LATE_CLOCK)) $(OPENROAD_VIEW) scripts/clock_tree.tcl,arrivals differ from sign-off)
 	$(call signoff_expect_failure,stage_slack_unmatched,$(call BAD_VIEW,$(SIGNOFF_OUT)) STAGE_SLACK_EXTRA=$(SIGNOFF_CASES)/unmatched_stage.tcl \
 		$(OPENROAD_VIEW) scripts/stage_slack.tcl,matches no endpoint)
 	@$(PYTHON) $(SIGNOFF_CASES)/edit_spef.py $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-		$(LATE_HOLD_CLOCK)/parasitics/slow_1p08V_125C.spef --pin 'u_config_sync.hold_vel_scale_short[14]_reg/CLK' --scale 40
+		$(LATE_HOLD_CLOCK)/parasitics/slow_1p08V_125C.spef --pin 'u_config_sync.hold_vel_scale_short[14]_reg/CLK' --scale 200
 	$(call signoff_expect_failure,reset_window_late_clock,$(call BAD_VIEW,$(LATE_HOLD_CLOCK)) $(OPENROAD_VIEW) scripts/reset_window.tcl,reset_window: FAIL)
