@@ -321,8 +321,8 @@ are H2 to H8.
      - A reset that falls at or after that edge, counted as the port budgets count it, must reach the captured
        inputs only after the capture. Timed as a hold check through the clear arcs at slow and fast. A write that
        `hresetn` cuts has no defined outcome, stated in the specification.
-     - `make signoff-checks` (reset order at slow and fast on sign-off's extraction), which fails on a late hold
-       clock (`make signoff-checks-selftest`)
+     - `make signoff-checks` (reset order on sign-off's extraction, release 2.2: hold slack +0.919 ns at slow,
+       +0.308 ns at fast), which fails on a late hold clock (`make signoff-checks-selftest`)
    * - H3
      - With `rst_n` taken to `hclk` through a reset synchronizer, an `hresetn` up to two `hclk` cycles after `rst_n`
        rises still met the synchronized reset low and cleared `req`, so an APPLY taken before the compute reset was

@@ -3,8 +3,8 @@ Arcus-SPP integration notes
 
 Arcus-SPP is delivered as one hard macro, `arcus_spp`, for the two polarization channels of the receiver chip. These
 notes give what the chip needs to place it, feed it, clock it and time it. The ports and their behaviour are tabulated
-in the interface notes (Arcus-SPP interface). Figures come from release 2.1, run `release-2.1` (README, section
-Releases), whose final DEF and netlist are byte-equal to those of run `spares-tied`, unless a line names another run.
+in the interface notes (Arcus-SPP interface). Figures come from release 2.2, run `release-2.2` (README, section
+Releases), unless a line names another run.
 
 Views
 -----
@@ -38,10 +38,10 @@ per-stage slack table    `runs/stage_slack.rst`         worst setup at slow and 
                                                         port group, memory access and the AHB-Lite slave
 =======================  =============================  ============================================================
 
-The reference registers and budgets below are from the views of the release 2.1 database (`make views-update` on
-run `spares-tied`, committed at 662861a). The margin table and the self-test figures further down are still those of
-the release 2.0 views and were not run again for 2.1; the 2.1 views pass the same check, with the models at most
-0.025 ns optimistic and 0.050 ns pessimistic against the block. All will change with a new database.
+The reference registers, budgets and margins below are from the views of the release 2.2 database (`make views` in
+run `release-2.2`, committed at 7a7fb28), and the self-test figures from `make views-selftest` on the views of run
+`hreset-mend`, a layout of the same commit's flow that differs in one mirrored cell. All will change with a new
+database.
 
 Port budgets in the SDC
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -59,16 +59,16 @@ are propagated, as after the tree. A file therefore holds only at its own corner
 Clock    Corner  Reference register                            Early / late        Mean over
                                                                arrival             registers
 =======  ======  ============================================  ==================  ============
-`clk`    slow    `u_accum.read_data_q[141]_reg`                2.133 / 2.357 ns    2.245 ns
-`clk`    typ     `u_moment.power_slot_q[74]_reg`               1.337 / 1.477 ns    1.407 ns
-`clk`    fast    `u_whiten.white_q_q[47]_reg`                  0.902 / 0.996 ns    0.949 ns
-`hclk`   slow    `u_config_sync.hold_coef[89]_reg`             1.193 / 1.318 ns    1.256 ns
-`hclk`   typ     `u_regs.g_coef[0].coef_q[4]_reg`              0.759 / 0.839 ns    0.799 ns
-`hclk`   fast    `u_config_sync.hold_coef[81]_reg`             0.515 / 0.569 ns    0.542 ns
+`clk`    slow    `u_moment.u_cordic.y_q[216]_reg`              2.189 / 2.419 ns    2.304 ns
+`clk`    typ     `u_lag.square_q_q[12]_reg`                    1.371 / 1.516 ns    1.444 ns
+`clk`    fast    `u_moment.long_select_q[2]_reg`               0.924 / 1.021 ns    0.973 ns
+`hclk`   slow    `u_config_sync.hold_coef[81]_reg`             1.197 / 1.322 ns    1.259 ns
+`hclk`   typ     `u_regs.cfg_vel_scale_short[1]_reg`           0.760 / 0.840 ns    0.800 ns
+`hclk`   fast    `u_config_sync.hold_coef[103]_reg`            0.515 / 0.569 ns    0.542 ns
 =======  ======  ============================================  ==================  ============
 
 `shift` gives the same registers and arrivals at slow and fast. At slow, for example, the sample inputs carry
-`-max 5.357` and `-min 2.133` against `clk`, and the moment outputs `-max 1.043` and `-min -2.133`.
+`-max 5.419` and `-min 2.189` against `clk`, and the moment outputs `-max 0.981` and `-min -2.189`.
 
 Derates in the models
 ~~~~~~~~~~~~~~~~~~~~~
@@ -78,8 +78,8 @@ as it is, so a model on its own reads the block's inputs without on-chip variati
 `flow/views_timing.tcl` times every input edge under that model's SDC with the 5% derate and without it. The budgets
 there are fixed numbers, so the difference is what the derate costs inside the block, on the data path and the
 capturing clock. It is added to the edge's setup or hold arc, and never taken off. The largest margins at slow are
-0.411 ns in setup (`haddr[7]`, both modes) and 0.153 ns in hold (`smp_dwell_end`; 0.165 ns on `scan_in[7]` in
-`shift`), at typical 0.246 ns and 0.096 ns, and at fast 0.155 ns and 0.065 ns (0.070 ns in `shift`).
+0.411 ns in setup (`haddr[7]`, both modes) and 0.154 ns in hold (`smp_valid`; 0.166 ns on `scan_in[7]` in
+`shift`), at typical 0.245 ns and 0.096 ns, and at fast 0.152 ns and 0.065 ns (0.068 ns in `shift`).
 
 The clock-to-output arcs get no margin. They are delays, and the chip's 5% derate on cell delays scales them as the
 block's own derate scales its launching clock and output path. The models are therefore meant to be timed under
@@ -102,25 +102,23 @@ is shown and not compared, since its bound ignores the clock latency that a Libe
 Port group      Check              Model minus block, slow      Model minus block, fast
                                    without / with margins       with margins
 ==============  =================  ===========================  ===========================
-sample inputs   setup              +0.173 / +0.022 ns           +0.014 ns
-sample inputs   hold               +0.110 / -0.024 ns           -0.016 ns
-bus inputs      setup              +0.420 / +0.009 ns           +0.007 ns
-bus inputs      hold               +0.063 / -0.010 ns           -0.007 ns
-moment outputs  setup, hold        -0.028, +0.025 ns            -0.014, +0.013 ns
-bus outputs     setup, hold        -0.010, +0.009 ns            -0.008, +0.007 ns
+sample inputs   setup              +0.165 / +0.014 ns           +0.010 ns
+sample inputs   hold               +0.135 / -0.015 ns           -0.011 ns
+bus inputs      setup              +0.422 / +0.015 ns           +0.010 ns
+bus inputs      hold               +0.050 / -0.015 ns           -0.011 ns
+moment outputs  setup, hold        -0.016, +0.015 ns            -0.010, +0.009 ns
+bus outputs     setup, hold        -0.016, +0.014 ns            -0.011, +0.010 ns
 ==============  =================  ===========================  ===========================
 
 The rows are for `func`; the outputs have no margins, so they read the same with and without. The slow column
-without margins is the self-test's model written without them (below); a fast model without margins was not written
-for release 2.0. Over all five models the top reads from 28 ps below to 25 ps above the block (`func` at slow, moment
-outputs setup and hold), and the views' SDC reads the block within 1 ps of the committed constraints. A positive
-figure is optimistic.
+without margins is the self-test's model written without them (below, run `hreset-mend`); a fast model without
+margins was not written. Over all five models the top reads from 17 ps below to 15 ps above the block, and the views'
+SDC reads the block within 1 ps of the committed constraints. A positive figure is optimistic.
 
 `make views-selftest` shows the check failing on a LEF with one pin moved by a track, on a fast model written with
-the slow corner also loaded (moment outputs 1.492 ns optimistic in hold), on a slow model written without the
-margins (bus inputs 0.420 ns optimistic in setup), on the merged constraints that still source
-`/opt/signoff/sdc.tcl`, and on an SDC whose sample-input setup budget has lost its clock arrival (2.482 ns off);
-figures from the release 2.0 database.
+the slow corner also loaded (moment outputs 1.470 ns optimistic in hold), on a slow model written without the
+margins (bus inputs 0.422 ns optimistic in setup), on the merged constraints that still source
+`/opt/signoff/sdc.tcl`, and on an SDC whose sample-input setup budget has lost its clock arrival (2.420 ns off).
 
 Signal pins
 -----------
@@ -151,15 +149,15 @@ final database, on its extraction at each corner.
 =======  ======  =================================  ========  =============================================
 Clock    Corner  Insertion delay, min / mean / max  Skew      Source
 =======  ======  =================================  ========  =============================================
-`clk`    slow    2.171 / 2.245 / 2.433 ns           0.262 ns  `make signoff-checks` on sign-off's extraction
-`clk`    typ     mean 1.407 ns                      -         sign-off's mean clock arrival at typical
-`clk`    fast    0.917 / 0.949 / 1.031 ns           0.114 ns  `make signoff-checks` on sign-off's extraction
-`hclk`   slow    1.222 / 1.256 / 1.348 ns           0.126 ns  `make signoff-checks` on sign-off's extraction
-`hclk`   typ     mean 0.799 ns                      -         sign-off's mean clock arrival at typical
-`hclk`   fast    0.529 / 0.542 / 0.584 ns           0.055 ns  `make signoff-checks` on sign-off's extraction
+`clk`    slow    2.166 / 2.304 / 2.425 ns           0.259 ns  `make signoff-checks` on sign-off's extraction
+`clk`    typ     mean 1.443 ns                      -         sign-off's mean clock arrival at typical
+`clk`    fast    0.921 / 0.973 / 1.031 ns           0.111 ns  `make signoff-checks` on sign-off's extraction
+`hclk`   slow    1.218 / 1.259 / 1.294 ns           0.076 ns  `make signoff-checks` on sign-off's extraction
+`hclk`   typ     mean 0.800 ns                      -         sign-off's mean clock arrival at typical
+`hclk`   fast    0.529 / 0.542 / 0.565 ns           0.036 ns  `make signoff-checks` on sign-off's extraction
 =======  ======  =================================  ========  =============================================
 
-The memories' `A_CLK` pins are led on their read registers and arrive at 2.058 to 2.297 ns at slow. The 74 spare
+The memories' `A_CLK` pins are led on their read registers and arrive at 2.082 to 2.356 ns at slow. The 74 spare
 registers have tied clocks and are not in these figures.
 
 The moments of a gate leave on `mom_*` exactly 27 cycles after the cycle in which the gate's last sample was on
@@ -199,6 +197,8 @@ because the block's TopMetal1 straps are wide and close:
 ===========================================  ==============  ==============  ===================================
 Chip straps (feed points per net)            VDD             VSS             Run
 ===========================================  ==============  ==============  ===================================
+150 um (616 VDD, 539 VSS), as signed off     0.044%          0.054%          `release-2.2`
+600 um (154)                                 0.070%          0.064%          `hreset-mend` (2.1 die)
 150 um (616 VDD, 539 VSS), as signed off     0.054%          0.071%          `release-2.1`
 600 um (154)                                 0.076%          0.070%          `spares-tied` (2.1 die)
 150 um (608 VDD, 532 VSS), as signed off     0.044%          0.066%          `release-2.0` (2.0 die)
@@ -212,7 +212,9 @@ outermost block strap, west and east (16)    1.712%          1.770%          `fi
 two points at the southern corners (2)       4.805% (fails)  4.084% (fails)  `final-eco`
 ===========================================  ==============  ==============  ===================================
 
-The release 2.1 rows are at the workload's 55.93 mW on the 2325.60 x 1171.80 um die: sign-off's own run, and
+The release 2.2 rows are at the workload's 55.76 mW on the same die: sign-off's own run, and `make chip-grid-ir` on
+run `hreset-mend`'s final database, which differs from the release's in one mirrored cell (VDD 0.837 mV, VSS
+0.772 mV). The release 2.1 rows are at the workload's 55.93 mW on the 2325.60 x 1171.80 um die: sign-off's own run, and
 `make chip-grid-ir` on run `spares-tied`'s final database, whose DEF the release rebuilt (folder
 `build/chip-grid-600`; VDD 0.906 mV, VSS 0.844 mV). The release 2.0 rows are at the workload's 55.99 mW on the
 2310.72 x 1168.02 um die: sign-off's own run, and
@@ -243,12 +245,12 @@ same method on today's placed database reads 1.66%.
 Spare cells and metal ECO
 -------------------------
 
-The macro can take a fix in the metal and via masks alone. Its spare cells stand in 64 groups spread over the core,
-so that every register lies within 150 um of one (at most 141.4 um on release 2.1). Each group has a `sg13g2_nand2_1`,
+The macro can take a fix in the metal and via masks alone. Its spare cells stand in groups spread over the core,
+so that every register lies within 150 um of one (at most 145.8 um on release 2.2). Each group has a `sg13g2_nand2_1`,
 `sg13g2_nor2_1`, `sg13g2_a21oi_1`, `sg13g2_o21ai_1`, two `sg13g2_inv_1`, a `sg13g2_mux2_1`, a `sg13g2_buf_2`, an
-`sg13g2_antennanp`, an `sg13g2_dfrbpq_1` for `clk` and its own `sg13g2_tielo` and `sg13g2_tiehi`. The 10 groups near
-`hclk` registers have a second register for `hclk`. Together with the revision spares they take 9,489 um2, 1.25% of the
-final cell area.
+`sg13g2_antennanp`, an `sg13g2_dfrbpq_1` for `clk` and its own `sg13g2_tielo` and `sg13g2_tiehi`. On release 2.2 there
+are 65 groups, and the 9 near `hclk` registers have a second register for `hclk`. Together with the revision spares
+they take 9,580 um2, 1.28% of the final cell area.
 
 =====================================  ==============================================================================
 Item                                   Rule
@@ -267,8 +269,8 @@ A metal ECO starts from the released final database and changes only wires and v
 the opposite tie, connects spare gates and registers into the changed logic, joins a used spare register's clock to
 a nearby leaf net, and routes the touched nets again. A new STATUS bit takes the place of a reserved bit's tie.
 Its own sign-off configuration compares the result with the release under a `[frozen]` table (base layers, ports,
-pins, pin order and outline). The rehearsal on release 2.1 (run record "Metal ECO rehearsal", `make eco-rehearsal`) is
-not a release. A register taken from the spares is not scanned.
+pins, pin order and outline). The rehearsal on release 2.1 (run record "Metal ECO rehearsal", `make eco-rehearsal`
+at commit 0f53e98 on that release's database) is not a release. A register taken from the spares is not scanned.
 
 What the chip must check
 ------------------------

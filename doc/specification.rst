@@ -464,8 +464,8 @@ them. The cells of a group stand in three short rows at its centre and are fixed
 moves them among the cells already placed. Every cell of a group must then lie within 30 um of its centre, and each
 revision spare within 15 um of its bit's tie. The check runs on the placed and on the final database.
 
-On release 2.1's placed registers the rule gives 64 groups, 10 of them with an `hclk` register, or 9,489 um2 with the
-revision spares and 1.25% of the final cell area. It would reach 1.6% if every group held an `hclk` register. The
+On release 2.2's placed registers the rule gives 65 groups, 9 of them with an `hclk` register, or 9,580 um2 with the
+revision spares and 1.28% of the final cell area. It would reach 1.6% if every group held an `hclk` register. The
 bound is 1.5% of the standard-cell area on the final database, and the check holds it. The core was sized for the synthesized cells and the spares' planned 1.2% together at
 53% starting utilization, which added about 0.6% to the outline (2,725,138 um2 against the bound of 2,750,000).
 

@@ -32,3 +32,5 @@ spares-tied,2026-12-25,6dbbf9d+,575853ecfb,route,39335,1513210,54,0.163,0.000,0.
 eco-rehearsal,2026-12-25,662861a+,,eco,,1513210,,0.163,0.000,0.057,,0,"metal ECO rehearsal on spares-tied's final.odb (make eco-rehearsal ECO_RECORD=1): revision 1 to 2 by two tie swaps, ANY_ERR from spare group 32 (hclk register, NOR, NAND, inverter) on reserved STATUS bit 10's net, clock joined to clknet_leaf_0_hclk; 6 cells used, 11 nets changed, 14 rerouted; signoff eco/arcus_spp_eco.toml --record SIGNOFF PASS 29 checks (frozen base_layers, placement, ports, pins, pin_order, outline 0 changes; equiv with the patched RTL); not a release"
 eco-rehearsal-release,2026-12-25,1a12632,,eco,,1513210,,0.163,0.000,0.057,,0,"the same on the release clone's own final.odb (DEF byte-equal to spares-tied): make eco-rehearsal FLOW=<release>/build/flow, SIGNOFF PASS 30 checks, record 18 of 18 against eco/signoff.csv; not a release"
 release-2.1,2026-12-25,0f53e98,575853ecfb,route,39335,1513210,54,0.163,0.000,0.057,0,0,"release 2.1: make release SIGNOFF_JOBS=10 in a fresh clone beside the locked files at 662861a from an empty build folder: every stage, routed-checks PASS, views, recording run SIGNOFF PASS 30 checks, then make signoff-checks failed on the own clock-tree script (74 tied spare clocks counted as unclocked); after 0f53e98 (that script only), make release SIGNOFF_JOBS=12 again in the same clone with every stage kept: recording SIGNOFF PASS 30 checks (lock passed), signoff-checks PASS, --release SIGNOFF PASS 31 checks (lock, rebuilt 6 of 6, record 18 of 18); DEF and netlist equal to spares-tied; 55.93 mW; nothing pending"
+hreset-mend-first,2026-12-25,ea062d0,91056cd133,route,39330,1499796,54,0.117,0.000,0.052,0,0,"apply request kept through hresetn (req clears only with both reset pins low); die fixed at release 2.1's outline; make signoff SIGNOFF_JOBS=12 until the recording run: routed-checks FAIL on the spare check alone (spare_revision_2 15.2 um from its tie, 15 allowed); signoff 29 checks passed, rebuilt failed (views still release 2.1's), DRC 0, LVS, gatesim 24 of 24, crossings with rst_n -> req listed; 55.81 mW; signoff-checks not run; run record Release 2.2"
+hreset-mend,2026-12-25,fd0f5a3,91056cd133,route,39330,1499709,54,0.167,0.000,0.050,0,0,"revision spares set again beside their ties after global placement (all within 4.8 um); flow extraction figures, no sign-off run on this build; routed-checks PASS (spares 9,580 um2, 1.28%, 65 groups, every register within 145.8 um; SRAM skew 0.280 ns at most; unit spread 1.027 ns); views-update PASS, LEF outline and pins equal to release 2.1's; chip-grid-ir at 600 um 0.070% VDD, 0.064% VSS at 55.76 mW"
