@@ -5,6 +5,22 @@ The narratives of the earlier releases, as the README gave them when each was ha
 own commit: clone the repository, check out the commit, point ``build/`` at an empty folder outside the checkout, and run
 ``make release``. The installed tools and the PDK must be the versions named in the run table's stage logs.
 
+Release 2.2
+-----------
+
+Release 2.2 is commit **7a7fb28**. It mends an APPLY that release 2.1 lost when `hresetn` followed it within one
+`clk` period: the apply request now clears only while both reset pins are low (run record "Release 2.2", design
+review cases H1 to H8). The die is release 2.1's 2325.60 x 1171.80 um, now a setting of the flow, and the LEF's
+outline, pins and obstructions equal release 2.1's, so it is a drop-in replacement.
+
+It was built in a fresh clone beside the locked files, with an empty build folder, by ``make release
+SIGNOFF_JOBS=10`` at commit 4345b45. Every flow stage from synthesis to GDS ran, then ``make routed-checks`` (PASS)
+and ``make views`` (PASS). Its layout differed from run ``hreset-mend``'s in one mirrored cell, so the views committed
+at 4345b45 would have failed sign-off's ``rebuilt`` check, and the run was stopped as its recording run began. The
+clone's own views were committed (7a7fb28), and ``make release SIGNOFF_JOBS=10`` ran again in the same clone, keeping
+every stage by its inputs' hashes: the recording run **SIGNOFF PASS, 30 checks**, ``make signoff-checks``
+PASS and the release run **SIGNOFF PASS, 31 checks** (lock, rebuilt 6 of 6, record 18 of 18).
+
 Release 2.1
 -----------
 

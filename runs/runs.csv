@@ -34,3 +34,4 @@ eco-rehearsal-release,2026-12-25,1a12632,,eco,,1513210,,0.163,0.000,0.057,,0,"th
 release-2.1,2026-12-25,0f53e98,575853ecfb,route,39335,1513210,54,0.163,0.000,0.057,0,0,"release 2.1: make release SIGNOFF_JOBS=10 in a fresh clone beside the locked files at 662861a from an empty build folder: every stage, routed-checks PASS, views, recording run SIGNOFF PASS 30 checks, then make signoff-checks failed on the own clock-tree script (74 tied spare clocks counted as unclocked); after 0f53e98 (that script only), make release SIGNOFF_JOBS=12 again in the same clone with every stage kept: recording SIGNOFF PASS 30 checks (lock passed), signoff-checks PASS, --release SIGNOFF PASS 31 checks (lock, rebuilt 6 of 6, record 18 of 18); DEF and netlist equal to spares-tied; 55.93 mW; nothing pending"
 hreset-mend-first,2026-12-25,ea062d0,91056cd133,route,39330,1499796,54,0.117,0.000,0.052,0,0,"apply request kept through hresetn (req clears only with both reset pins low); die fixed at release 2.1's outline; make signoff SIGNOFF_JOBS=12 until the recording run: routed-checks FAIL on the spare check alone (spare_revision_2 15.2 um from its tie, 15 allowed); signoff 29 checks passed, rebuilt failed (views still release 2.1's), DRC 0, LVS, gatesim 24 of 24, crossings with rst_n -> req listed; 55.81 mW; signoff-checks not run; run record Release 2.2"
 hreset-mend,2026-12-25,fd0f5a3,91056cd133,route,39330,1499709,54,0.167,0.000,0.050,0,0,"revision spares set again beside their ties after global placement (all within 4.8 um); flow extraction figures, no sign-off run on this build; routed-checks PASS (spares 9,580 um2, 1.28%, 65 groups, every register within 145.8 um; SRAM skew 0.280 ns at most; unit spread 1.027 ns); views-update PASS, LEF outline and pins equal to release 2.1's; chip-grid-ir at 600 um 0.070% VDD, 0.064% VSS at 55.76 mW"
+release-2.2,2026-12-25,7a7fb28,91056cd133,route,39330,1499689,54,0.092,0.000,0.053,0,0,"release 2.2: make release SIGNOFF_JOBS=10 in a fresh clone beside the locked files at 4345b45 from an empty build folder: every stage, routed-checks PASS, views PASS; stopped as the recording run began (placement mirrored 15,728 cells against hreset-mend's 15,729, so the committed views would fail rebuilt); the clone's views committed (7a7fb28) and make release run again in the same clone, every stage kept: recording SIGNOFF PASS 30 checks, signoff-checks PASS (reset order +0.919 / +0.308 ns), --release SIGNOFF PASS 31 checks (lock, rebuilt 6 of 6, record 18 of 18); 55.76 mW, IR 0.054% / 0.044%, clk insertion 2.425 ns, skew 0.259 ns, unit spread 0.965 ns, SRAM skew 0.295 ns; cell area 749,177 um2 (739,597 without spares)"
