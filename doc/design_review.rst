@@ -340,9 +340,10 @@ are H2 to H8.
      - `rst_n` right after the copy, with `ack` already in the fabric's synchronizer, loses the apply, against
        "copied again once the reset ends".
      - minor
-     - The specification states the window of one `hclk` cycle after the copy in which the apply is copied again,
-       and that it is lost afterwards.
-     - model (outcomes in that window left undecided); bench `reset_sweep`
+     - The specification (Resets) states when the fabric's synchronizer takes `ack`, that an apply that `rst_n`
+       meets before then is copied again, and that it is lost afterwards.
+     - model (an `rst_n` within 48 lines of the APPLY left undecided; a later one is taken as losing the apply, which
+       is wrong after an `hresetn` that came while `req` was high and lasted past that); bench `reset_sweep`
    * - H6
      - After power-up or a scan test, `hresetn` and `rst_n` applied one after the other leave `req` and the hold
        registers unknown, so unknown values could be copied.

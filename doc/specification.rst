@@ -314,9 +314,11 @@ Both resets are active low and assert asynchronously.
   the whole pipeline, so gates in flight give no moments, and `mom_valid` is low. The shadow banks return to the reset
   configuration and a staged bank is lost, so software repeats the APPLY after a compute reset. An apply that the
   compute side has not copied yet is copied once the reset ends. One that it has copied is lost, unless the reset
-  comes before the fabric's synchronizer has taken `ack`, within one `hclk` cycle of the copy, and is then copied
-  again. `busy` is 1 in reset, so PENDING rises and APPLY is refused while the compute side is in reset, from the
-  cycle in which the fabric sees `busy`. The fabric registers are not affected.
+  comes before the fabric's synchronizer has taken `ack`, and is then copied again. The synchronizer takes `ack` at the
+  first `hclk` edge after the copy, or the next when the copy falls close to that edge, or, when `hresetn` came while
+  `req` was still high, at the first `hclk` edge after `hresetn` rises. `busy` is 1 in reset, so PENDING rises and
+  APPLY is refused while the compute side is in reset, from the cycle in which the fabric sees `busy`. The fabric
+  registers are not affected.
 * `hresetn` resets the AHB-Lite slave and the configuration registers directly, without a synchronizer, because AHB-Lite
   releases HRESETn synchronously to HCLK. A transfer issued in the first cycle after `hresetn` rises is therefore taken
   normally. The hold registers and `req` keep their values, because `req` is cleared only while both reset pins are

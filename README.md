@@ -100,6 +100,10 @@ The folders are `rtl/`, `tb/` (the locked bench and the directed bench `apply_re
 - A write that `hresetn` cuts has no defined outcome. Falling shortly before the completing edge, the reset can leave
   a snapshot that mixes programmed and reset values; the model leaves such an APPLY undecided and does not model the
   mix.
+- The model leaves an `rst_n` within 48 lines of an APPLY undecided and takes a later one as losing the apply. After
+  an `hresetn` that came while `req` was still high and lasted past those lines, an `rst_n` before the first `hclk`
+  edge after `hresetn` rises lets the apply be copied again, where the model expects the reset configuration. This
+  was found by reading the model and the RTL; no stream was written for it.
 - The crossing from `rst_n` to the apply request's clear is listed under scheme `other`, which sign-off takes on its
   reason and does not verify.
 - The locked bench's `reset_compute` run applies the two resets one after the other from a random state, which the
