@@ -48,7 +48,7 @@ after each APPLY's OKAY and fails on release 2.1's request reset. The record is 
 | spare cells | every register within 150 um of a group, at most 1.5% of the final cell area | 145.8 um at most; 9,580 um2, 1.28% (`scripts/check_spares.py`) |
 | die | at most 2,750,000 um2, release 2.1's outline | 2,725,138 um2 (2325.60 x 1171.80 um), LEF outline and pins equal to release 2.1's |
 | cell area on the final database before fill | release 2.0's target of 748,600 um2 | 749,177 um2, 739,597 without the spares |
-| CI (`bash .ci/run`) | about 20 minutes | 10 passed, 0 failed, 647 s with an empty HOME, fresh clone of 3dfe4de (1,018 s on 4345b45 beside the release's flow run); the one later commit changes only this line |
+| CI (`bash .ci/run`) | about 20 minutes | 10 passed, 0 failed, 647 s with an empty HOME, fresh clone of 3dfe4de (1,018 s on 4345b45 beside the release's flow run); later commits change only documents |
 
 The per-stage slack table is `runs/stage_slack.rst`, the sign-off figures `runs/signoff.csv` and the release excerpt
 `runs/release_2_2_excerpt.txt`, all from run `release-2.2`.
